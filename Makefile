@@ -7,14 +7,61 @@ SHELL := /bin/bash
 
 include flow/config.mk
 -include flow/flow.mk
+-include flow/power.mk
+-include flow/checks.mk
 -include tb/bench.mk
 -include murphi/model.mk
+-include tb/scan.mk
 
 SIGNOFF ?= signoff
 
 # ----------------------------------------------------------------------------
 # sign-off
 # ----------------------------------------------------------------------------
+
+# The partition is signed off first, since the top reads its report.
+.PHONY: signoff signoff-chan signoff-top own-checks
+signoff: signoff-chan signoff-top own-checks
+
+signoff-chan: $(CHAN_DIR)/final.gds $(CHAN_DIR)/views/qrr_chan_ss.lib
+	$(SIGNOFF) run signoff/qrr_chan.toml
+
+signoff-top: $(TOP_DIR)/final.gds signoff-chan
+	$(SIGNOFF) run signoff/qrr_top.toml
+
+# Every own check runs, and the target fails if any of them failed.
+OWN_CHECKS = scan-sim xcheck flat-timing clock-insertion rx-clock lane-skew \
+             slvt-share outline-check ir-check
+
+own-checks: $(TOP_DIR)/final.gds
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+
+.PHONY: handoff
+handoff: $(CHAN_DIR)/final.gds $(CHAN_DIR)/views/qrr_chan_ss.lib $(TOP_DIR)/final.gds $(TOP_DIR)/views/qrr_top.lef
+	mkdir -p $(HANDOFF_DIR)
+	for level in qrr_chan qrr_top; do \
+	  dir=$(BUILD_DIR)/$$level; \
+	  for file in gds v spef; do \
+	    cp $$dir/final.$$file $(HANDOFF_DIR)/$$level.$$file || exit 1; \
+	  done; \
+	  for view in .lef _ss.lib _ff.lib _tt.lib; do \
+	    cp $$dir/views/$$level$$view $(HANDOFF_DIR)/ || exit 1; \
+	  done; \
+	  for mode in func shift; do \
+	    cp constraints/$$level.$$mode.sdc $(HANDOFF_DIR)/ || exit 1; \
+	  done; \
+	done
+	ls -l $(HANDOFF_DIR)
 
 .PHONY: signoff-function
 signoff-function:

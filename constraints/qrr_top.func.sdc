@@ -48,7 +48,12 @@ set clock_ports [get_ports {core_clk rx0_clk rx1_clk rx2_clk rx3_clk}]
 
 set_load 4 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
+
+# The timing views are written without a driver on the clock ports, because
+# write_timing_model would add its delay to every arc of the model.
+if {![info exists ::env(QRR_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
+}
 
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05

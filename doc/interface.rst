@@ -307,9 +307,12 @@ step.
 6.3 Markers out of step
 -----------------------
 
-A marker from a partition in step joins the barrier. If its type or number
-differs from that of the first marker, it sets ``status_marker_error``, and
-the operation uses the type and number of the first marker.
+A marker from a partition in step that carries the next operation number
+joins the barrier. If its type differs from that of the first marker, it
+sets ``status_marker_error``, and the operation uses the type of the first
+marker. A marker from a partition in step with any other number sets
+``status_marker_error`` and puts the partition out of step, and the rules
+below then decide on that same marker.
 
 A partition whose marker is missing at the timeout falls out of step. Its
 updates are accepted and discarded, and so are its markers, except as given

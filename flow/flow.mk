@@ -5,6 +5,7 @@
 FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(FLOW_DIR)/config.mk
+include $(FLOW_DIR)/closing.mk
 
 CHAN_DIR = $(BUILD_DIR)/qrr_chan
 TOP_DIR  = $(BUILD_DIR)/qrr_top
@@ -51,7 +52,13 @@ TOP_ENV  = $(FLOW_ENV) LEVEL=qrr_top OUT_DIR=$(TOP_DIR) \
            MAX_ROUTING_LAYER=$(TOP_MAX_LAYER) UTILIZATION=$(TOP_UTILIZATION) \
            CELL_GROWTH=$(CELL_GROWTH) PLACE_DENSITY=$(PLACE_DENSITY_TOP) \
            SCAN_CHAINS="$(TOP_SCAN_CHAINS)" SCAN_FIRST_CHAIN=$(TOP_SCAN_FIRST_CHAIN) \
-           BLOCK_LEFS=$(CHAN_DIR)/views/qrr_chan.lef \
+           BLOCK_LEFS=$(CHAN_DIR)/views/qrr_chan.lef
+
+TOP_PLACE_ENV = $(TOP_ENV) \
+           BLOCK_LIBS_SS=$(CHAN_DIR)/views/place/qrr_chan_ss.lib \
+           BLOCK_LIBS_FF=$(CHAN_DIR)/views/place/qrr_chan_ff.lib
+
+TOP_FINAL_ENV = $(TOP_ENV) \
            BLOCK_LIBS_SS=$(CHAN_DIR)/views/qrr_chan_ss.lib \
            BLOCK_LIBS_FF=$(CHAN_DIR)/views/qrr_chan_ff.lib \
            BLOCK_LIBS_TT=$(CHAN_DIR)/views/qrr_chan_tt.lib
@@ -89,7 +96,7 @@ chan-floorplan: $(CHAN_DIR)/floorplan.odb
 chan-pdn:       $(CHAN_DIR)/pdn.odb
 chan-scan:      $(CHAN_DIR)/scan.odb
 chan-place:     $(CHAN_DIR)/place.odb $(CHAN_DIR)/place.png
-chan-views:     $(CHAN_DIR)/views/qrr_chan.lef
+chan-views:     $(CHAN_DIR)/views/qrr_chan_ss.lib
 chan-check:     $(CHAN_DIR)/place.odb
 	$(CHAN_ENV) $(OPENROAD_RUN) $(FLOW_DIR)/check_floorplan.tcl
 
@@ -145,14 +152,27 @@ $(CHAN_DIR)/place.png: $(CHAN_DIR)/place.odb $(FLOW_DIR)/picture.tcl
 # ----------------------------------------------------------------------------
 
 # One session per corner, because with several corners loaded every view
-# takes the slow clock-to-output.
-$(CHAN_DIR)/views.hash: $(CHAN_DIR)/place.odb FORCE
+# takes the slow clock-to-output. The placed views and the abstract serve
+# the top up to placement, the final views from its clock tree on.
+.PHONY: chan-place-views
+chan-place-views: $(CHAN_DIR)/views/qrr_chan.lef
+
+$(CHAN_DIR)/place_views.hash: $(CHAN_DIR)/place.odb FORCE
 	$(call stamp,$@,$< constraints/qrr_chan.func.sdc $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/views.tcl,$(CHAN_ENV))
 
-$(CHAN_DIR)/views/qrr_chan.lef: $(CHAN_DIR)/views.hash
-	@mkdir -p $(CHAN_DIR)/views
+$(CHAN_DIR)/views/qrr_chan.lef: $(CHAN_DIR)/place_views.hash
+	@mkdir -p $(CHAN_DIR)/views/place
+	for corner in SS FF; do \
+	  $(CHAN_ENV) CORNER=$$corner VIEW_STAGE=place QRR_TIMING_VIEW=1 $(OPENROAD_RUN) \
+	    -log $(CHAN_DIR)/place_views_$$corner.log $(FLOW_DIR)/views.tcl || exit 1; \
+	done
+
+$(CHAN_DIR)/views.hash: $(CHAN_DIR)/final.odb FORCE
+	$(call stamp,$@,$< $(CHAN_DIR)/final.spef constraints/qrr_chan.func.sdc $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/views.tcl,$(CHAN_ENV))
+
+$(CHAN_DIR)/views/qrr_chan_ss.lib: $(CHAN_DIR)/views.hash
 	for corner in SS FF TT; do \
-	  $(CHAN_ENV) CORNER=$$corner QRR_TIMING_VIEW=1 $(OPENROAD_RUN) \
+	  $(CHAN_ENV) CORNER=$$corner VIEW_STAGE=final QRR_TIMING_VIEW=1 $(OPENROAD_RUN) \
 	    -log $(CHAN_DIR)/views_$$corner.log $(FLOW_DIR)/views.tcl || exit 1; \
 	done
 
@@ -168,7 +188,7 @@ top-pdn:       $(TOP_DIR)/pdn.odb
 top-scan:      $(TOP_DIR)/scan.odb
 top-place:     $(TOP_DIR)/place.odb $(TOP_DIR)/place.png
 top-check:     $(TOP_DIR)/place.odb
-	$(TOP_ENV) $(OPENROAD_RUN) $(FLOW_DIR)/check_floorplan.tcl
+	$(TOP_PLACE_ENV) $(OPENROAD_RUN) $(FLOW_DIR)/check_floorplan.tcl
 
 $(TOP_DIR)/synth.hash: FORCE
 	$(call stamp,$@,$(TOP_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/config.mk,$(DONT_USE_CELLS) $(ABC_DELAY_PS) $(SYNTH_LIBS))
@@ -181,32 +201,32 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.hash
 	$(YOSYS) -q -l $(TOP_DIR)/synth.log -c $(FLOW_DIR)/synth.tcl
 
 $(TOP_DIR)/floorplan.hash: $(TOP_DIR)/synth.v $(CHAN_DIR)/views/qrr_chan.lef FORCE
-	$(call stamp,$@,$(TOP_DIR)/synth.v $(CHAN_DIR)/views/qrr_chan.lef $(CHAN_DIR)/views/qrr_chan_ss.lib $(TOP_DIR)/synchronizers.txt constraints/qrr_top.func.sdc $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/top_floorplan.tcl $(FLOW_DIR)/config.mk,$(TOP_ENV))
+	$(call stamp,$@,$(TOP_DIR)/synth.v $(CHAN_DIR)/views/qrr_chan.lef $(CHAN_DIR)/views/place/qrr_chan_ss.lib $(TOP_DIR)/synchronizers.txt constraints/qrr_top.func.sdc $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/top_floorplan.tcl $(FLOW_DIR)/config.mk,$(TOP_PLACE_ENV))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.hash
-	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_DIR)/floorplan.log $(FLOW_DIR)/top_floorplan.tcl
+	$(TOP_PLACE_ENV) $(OPENROAD_RUN) -log $(TOP_DIR)/floorplan.log $(FLOW_DIR)/top_floorplan.tcl
 
 $(TOP_DIR)/pdn.hash: $(TOP_DIR)/floorplan.odb FORCE
-	$(call stamp,$@,$< constraints/qrr_top.func.sdc $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/pdn.tcl,$(TOP_ENV))
+	$(call stamp,$@,$< constraints/qrr_top.func.sdc $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/pdn.tcl,$(TOP_PLACE_ENV))
 
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.hash
-	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_DIR)/pdn.log $(FLOW_DIR)/pdn.tcl
+	$(TOP_PLACE_ENV) $(OPENROAD_RUN) -log $(TOP_DIR)/pdn.log $(FLOW_DIR)/pdn.tcl
 
 $(TOP_DIR)/scan.hash: $(TOP_DIR)/pdn.odb FORCE
-	$(call stamp,$@,$< $(TOP_DIR)/synchronizers.txt constraints/qrr_top.func.sdc $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/config.mk,$(TOP_ENV))
+	$(call stamp,$@,$< $(TOP_DIR)/synchronizers.txt constraints/qrr_top.func.sdc $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/config.mk,$(TOP_PLACE_ENV))
 
 $(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.hash
-	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_DIR)/scan.log $(FLOW_DIR)/scan.tcl
+	$(TOP_PLACE_ENV) $(OPENROAD_RUN) -log $(TOP_DIR)/scan.log $(FLOW_DIR)/scan.tcl
 
 $(TOP_DIR)/place.hash: $(TOP_DIR)/scan.odb FORCE
-	$(call stamp,$@,$< constraints/qrr_top.func.sdc $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/config.mk,$(TOP_ENV))
+	$(call stamp,$@,$< constraints/qrr_top.func.sdc $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/config.mk,$(TOP_PLACE_ENV))
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.hash
-	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_DIR)/place.log $(FLOW_DIR)/place.tcl
+	$(TOP_PLACE_ENV) $(OPENROAD_RUN) -log $(TOP_DIR)/place.log $(FLOW_DIR)/place.tcl
 
 # Layout picture of the placed top, drawn without a display.
 $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb $(FLOW_DIR)/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(TOP_ENV) $(OPENROAD_RUN) \
+	QT_QPA_PLATFORM=offscreen $(TOP_PLACE_ENV) $(OPENROAD_RUN) \
 	  -log $(TOP_DIR)/picture.log $(FLOW_DIR)/picture.tcl
 
 # ============================================================================
@@ -226,8 +246,93 @@ chan-check-place: $(CHAN_DIR)/place.odb
 
 top-check-place: $(TOP_DIR)/place.odb
 	for mode in func shift; do \
-	  $(TOP_ENV) CHECK_MODE=$$mode $(OPENROAD_RUN) -log $(TOP_DIR)/check_place_$$mode.log \
+	  $(TOP_PLACE_ENV) CHECK_MODE=$$mode $(OPENROAD_RUN) -log $(TOP_DIR)/check_place_$$mode.log \
 	    $(FLOW_DIR)/check_place.tcl || exit 1; \
 	  ! grep -E "STA-03[0-9][0-9].* not found|STA-0471" $(TOP_DIR)/check_place_$$mode.log || \
 	    { echo "FAIL a constraint of $$mode matches nothing"; exit 1; }; \
+	done
+
+# ============================================================================
+# clock tree, routing and finishing of either level
+# ============================================================================
+
+GDS_DIR      = $(PLATFORM_DIR)/gds
+CELL_GDS     = $(foreach vt,$(VT_FLAVOURS),$(GDS_DIR)/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# Detailed routing and the ECO, which reroutes, take the thread count that
+# each level was routed with, since the router's result depends on it.
+ROUTE_RUN = $(OPENROAD) -no_init -no_splash -exit -threads
+
+# $(call closing_stages,level,directory,environment,stage inputs,LEFs,GDS in,route threads)
+define closing_stages
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds
+$(1)-cts:   $(2)/cts.odb
+$(1)-grt:   $(2)/grt.odb
+$(1)-route: $(2)/route.odb
+$(1)-eco:   $(2)/eco.odb
+$(1)-final: $(2)/final.odb
+$(1)-gds:   $(2)/final.gds $(2)/final.png
+
+$(2)/cts.hash: $(2)/place.odb FORCE
+	$$(call stamp,$$@,$$< $(4) $(FLOW_DIR)/cts.tcl,$(3) $(CLOSING_ENV))
+
+$(2)/cts.odb: $(2)/cts.hash
+	$(3) $(CLOSING_ENV) $(OPENROAD_RUN) -log $(2)/cts.log $(FLOW_DIR)/cts.tcl
+
+$(2)/grt.hash: $(2)/cts.odb FORCE
+	$$(call stamp,$$@,$$< $(4) $(FLOW_DIR)/grt.tcl,$(3) $(CLOSING_ENV))
+
+$(2)/grt.odb: $(2)/grt.hash
+	$(3) $(CLOSING_ENV) $(OPENROAD_RUN) -log $(2)/grt.log $(FLOW_DIR)/grt.tcl
+
+$(2)/route.hash: $(2)/grt.odb FORCE
+	$$(call stamp,$$@,$$< $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl,$(3) $(CLOSING_ENV))
+
+$(2)/route.odb: $(2)/route.hash
+	$(3) $(CLOSING_ENV) $(ROUTE_RUN) $(7) -log $(2)/route.log $(FLOW_DIR)/route.tcl
+
+$(2)/eco.hash: $(2)/route.odb FORCE
+	$$(call stamp,$$@,$$< $(4) $(FLOW_DIR)/eco.tcl,$(3) $(CLOSING_ENV))
+
+$(2)/eco.odb: $(2)/eco.hash
+	$(3) $(CLOSING_ENV) $(ROUTE_RUN) $(7) -log $(2)/eco.log $(FLOW_DIR)/eco.tcl
+
+$(2)/final.hash: $(2)/eco.odb FORCE
+	$$(call stamp,$$@,$$< $(4) $(FLOW_DIR)/final.tcl,$(3) $(CLOSING_ENV))
+
+$(2)/final.odb: $(2)/final.hash
+	$(3) $(CLOSING_ENV) $(OPENROAD_RUN) -log $(2)/final.log $(FLOW_DIR)/final.tcl
+
+$(2)/final.png: $(2)/final.odb $(FLOW_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final $(3) $(OPENROAD_RUN) \
+	  -log $(2)/picture_final.log $(FLOW_DIR)/picture.tcl
+
+$(2)/final.gds: $(2)/final.odb $(FLOW_DIR)/gds.py $(6)
+	klayout -zz -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(5)" \
+	  -rd def_file=$(2)/final.def -rd gds_files="$(6) $(CELL_GDS)" -rd top_name=$(notdir $(2)) \
+	  -rd out_file=$$@ -rd allow_empty="fake.*" -r $(FLOW_DIR)/gds.py > $(2)/gds.log 2>&1 || \
+	  { tail -n 20 $(2)/gds.log; rm -f $$@; exit 1; }
+endef
+
+# The top's tree is balanced to the partition's final view.
+$(TOP_DIR)/cts.hash: $(CHAN_DIR)/views/qrr_chan_ss.lib
+
+CLOSING_INPUTS = $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/closing.mk
+
+$(eval $(call closing_stages,chan,$(CHAN_DIR),$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),,,4))
+$(eval $(call closing_stages,top,$(TOP_DIR),$(TOP_FINAL_ENV),constraints/qrr_top.func.sdc $(CLOSING_INPUTS) $(CHAN_DIR)/views/qrr_chan_ss.lib $(CHAN_DIR)/views/qrr_chan_ff.lib,$(CHAN_DIR)/views/qrr_chan.lef,$(CHAN_DIR)/final.gds,8))
+
+# Views of the top for the chip, one session per corner as for the partition.
+.PHONY: top-views
+top-views: $(TOP_DIR)/views/qrr_top.lef
+
+$(TOP_DIR)/views.hash: $(TOP_DIR)/final.odb FORCE
+	$(call stamp,$@,$< $(TOP_DIR)/final.spef constraints/qrr_top.func.sdc $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/views.tcl,$(TOP_FINAL_ENV))
+
+$(TOP_DIR)/views/qrr_top.lef: $(TOP_DIR)/views.hash
+	@mkdir -p $(TOP_DIR)/views
+	for corner in SS FF TT; do \
+	  $(TOP_FINAL_ENV) CORNER=$$corner VIEW_STAGE=final QRR_TIMING_VIEW=1 $(OPENROAD_RUN) \
+	    -log $(TOP_DIR)/views_$$corner.log $(FLOW_DIR)/views.tcl || exit 1; \
 	done

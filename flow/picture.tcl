@@ -1,11 +1,12 @@
 # ============================================================================
-# picture.tcl : small layout picture of the placed level
+# picture.tcl : small layout picture of one stage
 # ============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
 
 read_physical
-read_db $out_dir/place.odb
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "place"}]
+read_db $out_dir/$stage.odb
 
 # Cells, macros, pins and fences, with the supply layers and rails hidden.
 save_image -width 640 \
@@ -17,4 +18,4 @@ save_image -width 640 \
   -display_option {Layers/M8 false} \
   -display_option {Layers/M9 false} \
   -display_option {Misc/Regions true} \
-  $out_dir/place.png
+  $out_dir/$stage.png

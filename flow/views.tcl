@@ -1,18 +1,48 @@
 # ============================================================================
-# views.tcl : abstract and timing model of the partition, one corner
+# views.tcl : abstract and timing model of a level, one corner
 # ============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
 
+set stage $::env(VIEW_STAGE)
+set view_dir $out_dir/views
+
+# The placed view serves the top's floorplan and placement, with ideal
+# clocks. The final view carries the built tree, so that the top balances
+# its own registers to the partition's internal latency.
 read_physical
-load_checkpoint $out_dir/place.odb $::env(SDC_FUNC)
-estimate_parasitics -placement
+if {$stage eq "place"} {
+  load_checkpoint $out_dir/place.odb $::env(SDC_FUNC)
+  estimate_parasitics -placement
+  set view_dir $out_dir/views/place
+} else {
+  set ::clock_tree_built 1
+  load_checkpoint $out_dir/final.odb $::env(SDC_FUNC)
+  read_spef $out_dir/final.spef
+}
+file mkdir $view_dir
 
 set suffix [string tolower $corner]
-write_timing_model -library_name qrr_chan_$suffix -cell_name qrr_chan \
-  $out_dir/views/qrr_chan_$suffix.lib
+write_timing_model -library_name ${level}_$suffix -cell_name $level \
+  $view_dir/${level}_$suffix.lib
 
-# The abstract does not depend on the corner and is written once.
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/views/qrr_chan.lef
+# ----------------------------------------------------------------------------
+# abstract
+# ----------------------------------------------------------------------------
+
+# The level owns every layer up to its top routing layer over its whole
+# outline. An obstruction on each of them makes the abstract the same from
+# the placed and the routed database, so the top's floorplan does not wait
+# for routing. The top's abstract, for the chip, comes from its final view.
+if {$corner eq "SS" && ($stage eq "place" || $level eq "qrr_top")} {
+  set block [ord::get_db_block]
+  set tech  [[ord::get_db] getTech]
+  set die   [$block getDieArea]
+  set top_index [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_index} {
+      odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    }
+  }
+  write_abstract_lef -bloat_occupied_layers $out_dir/views/$level.lef
 }

@@ -117,6 +117,9 @@ class Case:
     def __init__(self, name, seed):
         self.name = name
         self.rng = random.Random(seed)
+        # Cases inserted into a run draw from a generator of their own, so
+        # the data of the cases around them stays the same.
+        self.inserted = random.Random(seed + 1000)
         self.model = qm.Model()
         self.links = [[] for _ in range(qm.LINKS)]
         self.core = []
@@ -193,12 +196,12 @@ class Case:
             self.model.link_reset(link)
 
     def core_reset(self, delay_ps, edges=4, release_ps=300, stamp=0, stamp_link=0,
-                   probe=True, abort=False):
+                   probe=True, abort=False, settled=False):
         self.core.append(
             field(CORE_RESET, 60, 4) | field(edges, 56, 4) | field(delay_ps, 40, 16)
             | field(release_ps, 28, 12) | field(int(probe), 27, 1) | field(int(abort), 26, 1)
             | field(0, 16, 8) | field(stamp, 8, 8) | field(stamp_link, 0, 2))
-        self.model.core_reset()
+        self.model.core_reset(settled)
         self.number = 0
 
     def all_resets(self, delay_ps, together=False, probe=True, abort=True):
@@ -328,13 +331,14 @@ class Case:
 
     # data
 
-    def random_pixel(self, product_max=0xFFFF, intensity_max=0xFFF):
-        rng = self.rng
+    def random_pixel(self, product_max=0xFFFF, intensity_max=0xFFF, rng=None):
+        rng = rng or self.rng
         return [(rng.randint(0, product_max), rng.randint(0, intensity_max),
                  rng.randint(0, intensity_max)) for _ in range(qm.LAGS)]
 
-    def random_frame_pairs(self, low=1, high=4000):
-        return [self.rng.randint(low, high) for _ in range(qm.LAGS)]
+    def random_frame_pairs(self, low=1, high=4000, rng=None):
+        rng = rng or self.rng
+        return [rng.randint(low, high) for _ in range(qm.LAGS)]
 
     def random_map(self, pixels, rings, run_max=5, masked=0.1):
         codes = []
@@ -556,7 +560,7 @@ def run_results():
 
 
 def run_edges():
-    """Batch ends, sequence errors and a marker error, in one readout (R1).
+    """Batch ends, sequence errors and marker errors, in one readout (R1).
 
     Links 0 and 3 map wholly to ring 5, so their runs end only where a batch
     ends or a configuration packet arrives.
@@ -582,6 +586,7 @@ def run_edges():
             sent = early if early is not None and link in (0, 3) else pixels
             for pixel in range(sent):
                 case.pixel(link, case.random_pixel())
+    edges_out_of_step(case, maps)
 
     # link 0: data past the pixel count; link 1: data where a pixel start
     # is due; link 2: a header with an unknown opcode between pixels, which
@@ -622,6 +627,40 @@ def run_edges():
     case.wait_readouts()
     case.end()
     return case
+
+
+def edges_out_of_step(case, maps):
+    """A batch of masked pixels alone, then a marker with a wrong number.
+
+    Link 2's batch opens no run, so its last word closes none. In the next
+    batch link 2 numbers its batch start five ahead. The marker error is
+    raised, the operation starts without waiting for partition 2, whose
+    data is discarded, and the following operation takes it back in step.
+    """
+    rng = case.inserted
+    case.load_map(2, [32 + slot for slot in range(16)])
+    case.batch_start(2, case.random_frame_pairs(rng=rng))
+    case.sync()
+    for link in range(qm.LINKS):
+        for pixel in range(2):
+            case.pixel(link, case.random_pixel(rng=rng))
+    case.load_map(2, maps[2][:16])
+
+    number = case.number
+    case.number = (number + 1) & 0xFF
+    pairs = case.random_frame_pairs(rng=rng)
+    case.sync()
+    for link in range(qm.LINKS):
+        sent = (number + 5) & 0xFF if link == 2 else number
+        case.send(link, qm.FRAME_CONFIG, qm.batch_start_header(sent, 4))
+        for value in pairs:
+            case.send(link, qm.FRAME_CONFIG, value)
+        case.idle(link, QUIET_SYNCED["batch"])
+    for link in range(qm.LINKS):
+        for pixel in range(4):
+            case.pixel(link, case.random_pixel(rng=rng))
+    assert not case.model.top.in_step[2] and case.model.top.marker_error
+    case.check_status()
 
 
 def reset_offset_ps(step):
@@ -667,7 +706,10 @@ def run_link_reset():
 
 
 def run_core_reset():
-    """Core reset alone: mid-data over a transfer, mid-readout, stopped clock (R4)."""
+    """Core reset alone: mid-data over a transfer, mid-readout, stopped clock (R4).
+
+    The last reset falls between two batches without a bin clear.
+    """
     case = Case("core_reset", 41)
     case.power_up(watchdog_us=200)
     maps = [case.random_map(16, list(range(32)), run_max=3, masked=0.05)
@@ -727,14 +769,30 @@ def run_core_reset():
     case.sync()
     case.resync()
 
-    # everything works after the last reset
+    # Everything works after the last reset. The bins keep their sums over
+    # one more reset, taken with every update written back, while the ring
+    # counts restart. The batch after it has no bin clear, so each ring
+    # reads out with the sums of both batches over the count of the second
+    # alone, and most variance numerators are negative.
     case.bin_clear()
+    case.batch_start(8, case.random_frame_pairs(rng=case.inserted))
+    case.sync()
+    for link in range(qm.LINKS):
+        for pixel in range(8):
+            case.pixel(link, case.random_pixel(rng=case.inserted))
+    case.sync()
+    case.core_wait(1000)
+    case.core_reset(300, edges=4, release_ps=400, settled=True)
+    case.sync()
+    case.resync()
     case.batch_start(8, case.random_frame_pairs())
     case.sync()
     for link in range(qm.LINKS):
         for pixel in range(8):
             case.pixel(link, case.random_pixel())
     case.readout(sync=False)
+    negative = [beat for beat in case.model.readouts[-1] if beat >> 63]
+    assert negative, "no negative variance after the reset"
     case.end()
     return case
 
@@ -827,6 +885,7 @@ def run_barrier():
     case.resync([1])
     case.check_status()
     case.bin_clear()
+    held_parser_waits(case, maps)
 
     # The next batch start misses link 1, which is silent until the
     # readout, and link 3, which is silent until the barrier has timed out.
@@ -847,6 +906,77 @@ def run_barrier():
     case.readout()
     case.end()
     return case
+
+
+def held_parser_waits(case, maps):
+    """Parsers of held partitions that wait on a busy drain.
+
+    Links 0 to 2 send their batch start 2.5 us ahead of link 3. Once the
+    top has taken their lag writes, which share one control path, they go
+    on inside their quiet time. Their partitions are held with full flush
+    queues, and each parser stops where a run or packet must close while
+    the other set still drains. Link 0 stops at the last lag word of a
+    second batch start, link 1 at the last word of its batch, and link 2
+    at a map load header inside its batch, which waits to close the open
+    run. What each link sends after the stop overflows its FIFO. The model
+    takes only the header at or right after the stop, which the FIFO is
+    sure to hold, and then a loss.
+    """
+    rng = case.inserted
+    rings = {0: [4, 4, 4], 1: [9, 17, 17], 2: [2, 10]}
+    for link, codes in rings.items():
+        case.load_map(link, codes)
+    pairs = case.random_frame_pairs(rng=rng)
+    number = case.number
+    case.number = (number + 2) & 0xFF
+
+    def batch_start(link, operation):
+        case.send(link, qm.FRAME_CONFIG, qm.batch_start_header(operation, 3))
+        for value in pairs:
+            case.send(link, qm.FRAME_CONFIG, value)
+
+    def spare_rows(link):
+        case.send(link, qm.FRAME_CONFIG, qm.map_load_header(100, 40))
+        case.modelled = False
+        for row in range(40):
+            for word in qm.map_row_words([63] * 16):
+                case.send(link, qm.FRAME_CONFIG, word)
+        case.modelled = True
+
+    case.sync()
+    case.after(3, 2500 * 1000)
+    batch_start(3, number)
+    case.idle(3, QUIET_SYNCED["batch"])
+    for pixel in range(3):
+        case.pixel(3, case.random_pixel(rng=rng))
+    for link, codes in rings.items():
+        batch_start(link, number)
+        case.idle(link, 300)
+        for _ in codes:
+            case.pixel(link, case.random_pixel(rng=rng))
+    batch_start(0, (number + 1) & 0xFF)
+    case.modelled = False
+    for pixel in range(2):
+        case.pixel(0, case.random_pixel(rng=rng))
+    case.modelled = True
+    spare_rows(1)
+    spare_rows(2)
+    case.sync()
+    for link in rings:
+        case.model.loss(link, overflow=True)
+    case.resync(list(rings))
+
+    # the second batch start, which link 0 has already sent
+    case.sync()
+    for link in (1, 2, 3):
+        batch_start(link, (number + 1) & 0xFF)
+        case.idle(link, QUIET_SYNCED["batch"])
+    for link in (1, 2, 3):
+        for pixel in range(3):
+            case.pixel(link, case.random_pixel(rng=rng))
+    case.check_status()
+    for link in rings:
+        case.load_map(link, maps[link])
 
 
 def run_ring_limit():

@@ -385,10 +385,13 @@ class Top:
         self.operations = []
         self.core_reset()
 
-    def core_reset(self):
-        # SRAM contents survive a reset, but the updates in flight are lost
-        self.bins = [None] * BINS
-        self.frame_pairs = [None] * LAGS
+    def core_reset(self, settled=False):
+        # SRAM contents survive a reset, but the updates in flight are lost.
+        # A settled reset finds every update written back, so the bank and
+        # lag table contents stay known.
+        if not settled:
+            self.bins = [None] * BINS
+            self.frame_pairs = [None] * LAGS
         self.counts = [0] * RINGS
         self.flags = [False] * RINGS
         self.queues = [deque() for _ in range(LINKS)]
@@ -436,6 +439,20 @@ class Top:
             self.marker_error = True
         self.arrived.append(link)
 
+    def _marker(self, link, marker):
+        # A port in step with any number but the next one raises the marker
+        # error and falls out of step, and the out-of-step rules then decide
+        # on the same marker.
+        joining = marker.number == (self.last_completed + 1) & 0xFF
+        if self.in_step[link] and not joining:
+            self.marker_error = True
+            self.in_step[link] = False
+        if joining:
+            self.in_step[link] = True
+            self._arrive(link, marker)
+        elif marker.number == self.last_completed:
+            self.in_step[link] = True
+
     def process(self):
         while True:
             for link in range(LINKS):
@@ -443,13 +460,7 @@ class Top:
                 while queue and link not in self.arrived:
                     update = queue.popleft()
                     if isinstance(update, Marker):
-                        if self.in_step[link]:
-                            self._arrive(link, update)
-                        elif update.number == self.last_completed:
-                            self.in_step[link] = True
-                        elif update.number == (self.last_completed + 1) & 0xFF:
-                            self.in_step[link] = True
-                            self._arrive(link, update)
+                        self._marker(link, update)
                     elif self.in_step[link]:
                         self._apply(update)
             waiting = [k for k in range(LINKS) if self.in_step[k] and k not in self.arrived]
@@ -523,8 +534,8 @@ class Model:
     def link_reset(self, link):
         self.loss(link)
 
-    def core_reset(self):
-        self.top.core_reset()
+    def core_reset(self, settled=False):
+        self.top.core_reset(settled)
         for partition in self.partitions:
             partition.core_reset()
 

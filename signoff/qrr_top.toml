@@ -88,6 +88,20 @@ period_ns      = 1.0
 uncertainty_ns = [0.008, 0.030]
 
 # ----------------------------------------------------------------------------
+# coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "qrr_readout"
+text   = ["default: begin"]
+reason = "the sweep state is reset to SWEEP_IDLE and only ever loaded with its seven named codes, so the eighth code is never held. Scan shift can load it, but functional use starts with a core reset after shift"
+
+[[coverage.exclude]]
+module = "qrr_ring_counts"
+text   = ["sum_wide[16] ? 16'hFFFF"]
+reason = "the count saturates only when a ring already holds 57,344 or more pixels, while the specification keeps every ring within 16,384 contributions between clears. Past 16,384 the sticky ring flag makes every output of the ring NaN, and the flag and the count are cleared together, so the saturated value is never seen"
+
+# ----------------------------------------------------------------------------
 # scan
 # ----------------------------------------------------------------------------
 

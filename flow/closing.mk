@@ -1,0 +1,21 @@
+# ============================================================================
+# closing.mk : clock tree, routing and finishing settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# clock tree and repair
+# ----------------------------------------------------------------------------
+
+# Hold is repaired to this margin at both corners, because flat timing over
+# the hierarchy reads hold inside a partition a few ps worse than alone.
+HOLD_MARGIN_PS = 15
+
+# ----------------------------------------------------------------------------
+# global routing
+# ----------------------------------------------------------------------------
+
+# Share of the tracks on M3 and above that global routing keeps free for
+# the detailed router.
+GRT_ADJUSTMENT = 0.25
+
+CLOSING_ENV = HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) GRT_ADJUSTMENT=$(GRT_ADJUSTMENT)

@@ -1,0 +1,67 @@
+# ============================================================================
+# grt.tcl : global routing, repair on routed parasitics, filler
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/report.tcl
+
+set ::clock_tree_built 1
+read_physical
+load_checkpoint_corners $out_dir/cts.odb $::env(SDC_FUNC)
+apply_dont_use
+unset_case_analysis [get_ports scan_en]
+
+set max_layer $::env(MAX_ROUTING_LAYER)
+
+# ----------------------------------------------------------------------------
+# global routing
+# ----------------------------------------------------------------------------
+
+# M2 carries the cell pins' access and the rails' vias, so it keeps more of
+# its tracks in reserve than the layers above it.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3-$max_layer $::env(GRT_ADJUSTMENT)
+
+global_route -congestion_iterations 60 -congestion_report_file $out_dir/grt_congestion.rpt \
+  -critical_nets_percentage 10 -verbose
+
+# ----------------------------------------------------------------------------
+# repair on routed parasitics
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 8
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_repair.rpt
+
+# ----------------------------------------------------------------------------
+# filler
+# ----------------------------------------------------------------------------
+
+# Decap and filler go in before detailed routing, so the router sees them.
+# Each threshold voltage has its own implant, so rows between cells of one
+# flavour take filler of that flavour.
+set fillers {}
+foreach vt $::env(VT_FLAVOURS) {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# reports
+# ----------------------------------------------------------------------------
+
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+write_reports grt
+
+write_db $out_dir/grt.odb

@@ -1,0 +1,158 @@
+# ============================================================================
+# trunk.tcl : core_clk trunk to the partitions, balanced to the top's tree
+# ============================================================================
+
+# The trunk runs from the core_clk pin on the north edge to a buffer over
+# the middle of the partition row, then splits west and east to a buffer
+# between each pair of partitions, which drives both clock ports. The
+# partitions are evenly spaced, so the four branches are matched by shape.
+# Delay buffers are then added at the root of whichever side is early, the
+# trunk or the register tree, until the partitions' flops and the top's own
+# registers see the same mean latency.
+
+set db        [ord::get_db]
+set trunk_buffer [$db findMaster BUFx12_ASAP7_75t_L]
+set delay_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc add_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block ${name}_out]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+  return $inst
+}
+
+# Puts a buffer between a net's driver and its loads.
+proc split_net {name master net} {
+  set block [ord::get_db_block]
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver ne ""} {
+    lassign [pin_location $driver] x y
+  } else {
+    set bterm [lindex [$net getBTerms] 0]
+    set box [$bterm getBBox]
+    set x [$box xMin]
+    set y [expr {[$box yMin] - [um 2.0]}]
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set inst [add_buffer $name $master $x $y $net]
+  foreach iterm $loads {
+    $iterm connect [[$inst findITerm Y] getNet]
+  }
+  return $inst
+}
+
+# ----------------------------------------------------------------------------
+# trunk shape
+# ----------------------------------------------------------------------------
+
+set port_net [[$block findBTerm core_clk] getNet]
+
+set pins_by_x {}
+foreach iterm $partition_clock_pins {
+  lassign [pin_location $iterm] x y
+  lappend pins_by_x [list $x $y $iterm]
+}
+set pins_by_x [lsort -integer -index 0 $pins_by_x]
+set row_y [expr {[lindex $pins_by_x 0 1] + [um 3.0]}]
+set middle_x [expr {([lindex $pins_by_x 0 0] + [lindex $pins_by_x end 0]) / 2}]
+
+set root [split_net trunk_root $trunk_buffer $port_net]
+set register_root_net [[$root findITerm Y] getNet]
+
+# The register tree stays on the root's output, and the trunk leaves from a
+# second buffer on the port net.
+set top_in [add_buffer trunk_top $trunk_buffer [lindex [pin_location [$root findITerm A]] 0] \
+  [expr {[lindex [pin_location [$root findITerm A]] 1] - [um 2.0]}] $port_net]
+set middle [add_buffer trunk_middle $trunk_buffer $middle_x $row_y [[$top_in findITerm Y] getNet]]
+
+foreach side {west east} pair [list [lrange $pins_by_x 0 1] [lrange $pins_by_x 2 3]] {
+  set x [expr {([lindex $pair 0 0] + [lindex $pair 1 0]) / 2}]
+  set branch [add_buffer trunk_$side $trunk_buffer $x $row_y [[$middle findITerm Y] getNet]]
+  foreach entry $pair {
+    [lindex $entry 2] connect [[$branch findITerm Y] getNet]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# balance
+# ----------------------------------------------------------------------------
+
+# The partition's own insertion delay is the view's max_clock_tree_path on
+# core_clk at the slow corner.
+proc partition_latency {} {
+  set file [open [lindex $::env(BLOCK_LIBS_SS) 0]]
+  set text [read $file]
+  close $file
+  set start [string first {pin("core_clk")} $text]
+  set text [string range $text $start end]
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} $text -> value]} {
+    error "trunk: no max_clock_tree_path on core_clk in the partition view"
+  }
+  return $value
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set_propagated_clock [get_clocks core_clk]
+set inside [partition_latency]
+set register_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_property [get_property $pin cell] ref_name]
+  if {[string match SDF* $cell] || [string match DFF* $cell]} {
+    lappend register_pins $pin
+  }
+}
+set partition_pins [get_pins u_chan*/core_clk]
+
+set chain 0
+while {1} {
+  estimate_parasitics -placement
+  set top_mean [mean_arrival $register_pins]
+  set partition_mean [expr {[mean_arrival $partition_pins] + $inside}]
+  set early [expr {$top_mean - $partition_mean}]
+  puts [format "trunk: top registers %.1f ps, partition registers %.1f ps (%.1f inside)" \
+    $top_mean $partition_mean $inside]
+  if {abs($early) < 12.0 || $chain >= 40} {
+    break
+  }
+  incr chain
+  if {$early > 0} {
+    split_net trunk_delay_$chain $delay_buffer [[$top_in findITerm Y] getNet]
+  } else {
+    split_net register_delay_$chain $delay_buffer $register_root_net
+    set register_root_net [[[$block findInst register_delay_$chain] findITerm Y] getNet]
+  }
+}
+puts "trunk: $chain delay buffers added"
+
+detailed_placement
