@@ -73,6 +73,38 @@ modes    = ["shift"]
 input_ns = [0.0, 0.680]
 
 # ----------------------------------------------------------------------------
+# clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# wr_bin[4] stands for wr_gray[4], which synthesis merged with it, since the
+# top bit of a Gray count equals that of its binary count.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.clear_ack_reg", "u_fifo.clear_request_reg", "u_fifo.rd_gray[*]_reg",
+          "u_fifo.wr_bin[4]_reg", "u_fifo.wr_gray[*]_reg"]
+reason = "FIFO pointers in Gray code and the four-phase clear handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.g_entry[*].value[*]_reg"]
+to     = ["u_fifo.rd_code[*]_reg", "u_fifo.rd_loss_reg", "u_fifo.rd_overflow_reg", "u_fifo.rd_word[*]_reg"]
+reason = "FIFO words, read only behind the synchronized write pointer, which passes an entry after its write"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage1_reg", "u_core_reset.stage2_reg"]
+reason = "raw core reset, asserted asynchronously and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rx_rst_n"]
+to     = ["u_rx_reset.stage1_reg", "u_rx_reset.stage2_reg", "u_rx_reset_seen.stage1_reg"]
+reason = "raw link reset, released through the reset synchronizer of rx_clk and seen by core_clk through a plain two-flop synchronizer"
+
+# ----------------------------------------------------------------------------
 # scan
 # ----------------------------------------------------------------------------
 

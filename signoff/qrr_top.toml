@@ -88,6 +88,33 @@ period_ns      = 1.0
 uncertainty_ns = [0.008, 0.030]
 
 # ----------------------------------------------------------------------------
+# clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage1_reg", "u_core_reset.stage2_reg"]
+reason = "raw core reset, asserted asynchronously and released through the top's reset synchronizer"
+
+# Each partition releases its raw resets through its own synchronizers,
+# whose structure the partition's own run checks.
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rx*_rst_n"]
+to     = ["u_chan*.rx_rst_n"]
+reason = "raw link reset, passed to the partition, which synchronizes it to rx_clk and core_clk"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_chan*.core_rst_n"]
+reason = "raw core reset, passed to the partition, which releases it through its own reset synchronizer"
+
+# ----------------------------------------------------------------------------
 # coverage
 # ----------------------------------------------------------------------------
 

@@ -80,14 +80,18 @@ module qrr_batch_control
   // judged against the finished operation's number.
   assign next_number = last_number + 8'd1;
 
+  // The head is copied out of the port array before its fields are read,
+  // because Icarus cannot elaborate a field of an unpacked array element.
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_request
-    assign head_next[p]    = head_marker[p] && head[p].data[7:0] == next_number;
-    assign head_last[p]    = head_marker[p] && head[p].data[7:0] == last_number;
-    assign control_head[p] = head_valid[p] && head[p].kind == KIND_CONTROL;
+    update_t port_head;
+    assign port_head       = head[p];
+    assign head_next[p]    = head_marker[p] && port_head.data[7:0] == next_number;
+    assign head_last[p]    = head_marker[p] && port_head.data[7:0] == last_number;
+    assign control_head[p] = head_valid[p] && port_head.kind == KIND_CONTROL;
     assign request[p]      = control_head[p]
                           && !arrived[p]
                           && !(head_marker[p] && phase == PHASE_RUN);
-    assign discard_pop[p]  = head_valid[p] && head[p].kind == KIND_BIN && !in_step[p];
+    assign discard_pop[p]  = head_valid[p] && port_head.kind == KIND_BIN && !in_step[p];
   end
 
   qrr_rr_arbiter #(

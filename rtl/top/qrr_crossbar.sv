@@ -33,8 +33,15 @@ module qrr_crossbar
   logic [7:0]            last_row [BANKS];
   logic [BANKS-1:0]      issue_clk;
 
+  // Each head is copied out of the port array before its fields are read,
+  // because Icarus cannot elaborate a field of an unpacked array element.
+  logic [127:0] head_data [PARTITIONS];
+
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_row
-    assign head_row[p] = {head[p].ring, head[p].lag[5:3]};
+    update_t port_head;
+    assign port_head    = head[p];
+    assign head_row[p]  = {port_head.ring, port_head.lag[5:3]};
+    assign head_data[p] = port_head.data;
   end
 
   // ---------------------------------------------------------------------------
@@ -73,7 +80,7 @@ module qrr_crossbar
       for (int p = 0; p < PARTITIONS; p++) begin
         issue_chain_next[b] = issue_chain_next[b] | (grant[b][p] & same_row[b][p]);
         issue_row_next[b]   = issue_row_next[b] | ({8{grant[b][p]}} & head_row[p]);
-        issue_data_next[b]  = issue_data_next[b] | ({128{grant[b][p]}} & head[p].data);
+        issue_data_next[b]  = issue_data_next[b] | ({128{grant[b][p]}} & head_data[p]);
       end
     end
 

@@ -119,8 +119,12 @@ module qrr_readout
         end
         SWEEP_FEED: begin
           if (feed_taken) begin
-            bin   <= bin + 11'd1;
-            state <= last_bin ? SWEEP_DRAIN : SWEEP_READ;
+            bin <= bin + 11'd1;
+            if (last_bin) begin
+              state <= SWEEP_DRAIN;
+            end else begin
+              state <= SWEEP_READ;
+            end
           end
         end
         SWEEP_DRAIN: begin
