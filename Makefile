@@ -76,8 +76,9 @@ signoff-function:
 # placement with its own checks, and the early sign-off runs: the partition on
 # its placed database, the top on its synthesized netlist.
 CI_STEPS = \
-  "function_chan=$(SIGNOFF) run signoff/qrr_chan.toml --only lock,design,bench,mutants --out build/signoff/ci_chan" \
-  "function_top=$(SIGNOFF) run signoff/qrr_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top" \
+  "function_chan=$(SIGNOFF) run signoff/qrr_chan.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_chan" \
+  "function_top=$(SIGNOFF) run signoff/qrr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top" \
+  "xcheck=$(MAKE) xcheck" \
   "chan_place=$(MAKE) chan-place" \
   "chan_check_place=$(MAKE) chan-check-place" \
   "chan_check_floorplan=$(MAKE) chan-check" \

@@ -695,14 +695,22 @@ The 80 ps RX skew applies to the whole RX domain of a partition, and the
 10. Clock trees
 ===============
 
-``core_clk`` enters at the center of the top's north edge. A single trunk
-runs south between the second and third bank pairs into the logic band and
-branches east and west with matched lengths to the four partition clock
-ports, which sit on the partitions' north edges. The top's own registers
-and bank SRAMs hang on branches of the same trunk, balanced to the
-partitions' internal latency. SRAM clock pins are placed on the register
-tree and have no tree of their own. Clock gates are instances of the
-wrapper around ICGx1.
+``core_clk`` enters at the center of the top's north edge. Two buffers on
+the pin's net start two branches. The first feeds the tree of the top's own
+registers and clock gates, which the tree builder makes. The second is the
+partition trunk, which runs south to a buffer over the middle of the
+partition row and then east and west, with repeaters at most 80 um apart,
+to one buffer above each partition's clock port. The partitions are evenly
+spaced, so the four legs are matched by shape. Delay buffers are then added
+at the root of whichever branch is early, until the mean latency of the
+top's registers equals the trunk's arrival at the partition ports plus the
+partition's internal latency, taken as the middle of its view's shortest
+and longest clock tree path.
+
+SRAM and register file clock pins are taken off the clock net before the
+tree is built and then join the leaf net of the register nearest to each
+pin, so that a memory is clocked with the registers around it. Clock gates
+are instances of the wrapper around ICGx1.
 
 Each ``rx_clk`` drives a short local tree from its pin in the middle of the
 link lanes. The 42 capture flops are placed in a fence at the lanes and are

@@ -67,11 +67,21 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
 # memory clock pins onto the register tree
 # ----------------------------------------------------------------------------
 
-# Each pin joins the leaf net whose flops lie nearest to it, so that the
-# memory is clocked with the registers on both sides of it.
+# Each pin joins the clock net of the sink nearest to it, a flop or a clock
+# gate, so that the memory is clocked with the registers on both sides of
+# it. Most registers around a memory sit behind a clock gate, whose input
+# net is then the one taken.
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_clock_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} {
+    return 0
+  }
+  return [expr {[$master isSequential] || [string match ICG* [$master getName]]}]
 }
 
 proc leaf_nets_of {root_net} {
@@ -87,7 +97,7 @@ proc leaf_nets_of {root_net} {
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[$master isSequential] && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+      if {[is_clock_sink $iterm]} {
         set has_sink 1
       } elseif {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]] || [string match BUF* [$master getName]]} {
         set output [$inst findITerm Y]
@@ -115,7 +125,7 @@ foreach entry $memory_clock_pins {
   set best_distance 1e18
   foreach net [dict get $leaf_cache $root_name] {
     foreach sink [$net getITerms] {
-      if {[$sink isOutputSignal] || ![[[$sink getInst] getMaster] isSequential]} {
+      if {[$sink isOutputSignal] || ![is_clock_sink $sink]} {
         continue
       }
       lassign [pin_center $sink] sx sy
@@ -132,7 +142,7 @@ foreach entry $memory_clock_pins {
     continue
   }
   $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its nearest flop" \
+  puts [format "cts: %s/%s on %s, %.1f um from its nearest sink" \
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] \
     [expr {double($best_distance) / $dbu}]]
 }

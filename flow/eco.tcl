@@ -91,7 +91,8 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets to route again"
 
 global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
-detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+set last_iteration [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
+detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter $last_iteration -verbose 1
 
 # ----------------------------------------------------------------------------
 # filler and supplies

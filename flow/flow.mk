@@ -58,6 +58,10 @@ TOP_PLACE_ENV = $(TOP_ENV) \
            BLOCK_LIBS_SS=$(CHAN_DIR)/views/place/qrr_chan_ss.lib \
            BLOCK_LIBS_FF=$(CHAN_DIR)/views/place/qrr_chan_ff.lib
 
+TOP_GRT_ENV = $(TOP_ENV) \
+           BLOCK_LIBS_SS=$(CHAN_DIR)/views/grt/qrr_chan_ss.lib \
+           BLOCK_LIBS_FF=$(CHAN_DIR)/views/grt/qrr_chan_ff.lib
+
 TOP_FINAL_ENV = $(TOP_ENV) \
            BLOCK_LIBS_SS=$(CHAN_DIR)/views/qrr_chan_ss.lib \
            BLOCK_LIBS_FF=$(CHAN_DIR)/views/qrr_chan_ff.lib \
@@ -167,6 +171,16 @@ $(CHAN_DIR)/views/qrr_chan.lef: $(CHAN_DIR)/place_views.hash
 	    -log $(CHAN_DIR)/place_views_$$corner.log $(FLOW_DIR)/views.tcl || exit 1; \
 	done
 
+$(CHAN_DIR)/grt_views.hash: $(CHAN_DIR)/grt.odb FORCE
+	$(call stamp,$@,$< constraints/qrr_chan.func.sdc $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/views.tcl,$(CHAN_ENV))
+
+$(CHAN_DIR)/views/grt/qrr_chan_ss.lib: $(CHAN_DIR)/grt_views.hash
+	@mkdir -p $(CHAN_DIR)/views/grt
+	for corner in SS FF; do \
+	  $(CHAN_ENV) CORNER=$$corner VIEW_STAGE=grt QRR_TIMING_VIEW=1 $(OPENROAD_RUN) \
+	    -log $(CHAN_DIR)/grt_views_$$corner.log $(FLOW_DIR)/views.tcl || exit 1; \
+	done
+
 $(CHAN_DIR)/views.hash: $(CHAN_DIR)/final.odb FORCE
 	$(call stamp,$@,$< $(CHAN_DIR)/final.spef constraints/qrr_chan.func.sdc $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/views.tcl,$(CHAN_ENV))
 
@@ -264,7 +278,9 @@ KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 # each level was routed with, since the router's result depends on it.
 ROUTE_RUN = $(OPENROAD) -no_init -no_splash -exit -threads
 
-# $(call closing_stages,level,directory,environment,stage inputs,LEFs,GDS in,route threads)
+# $(call closing_stages,level,directory,environment,stage inputs,LEFs,GDS in,
+#   route threads,environment and inputs of the ECO and final stages,
+#   router settings)
 define closing_stages
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds
 $(1)-cts:   $(2)/cts.odb
@@ -287,25 +303,25 @@ $(2)/grt.odb: $(2)/grt.hash
 	$(3) $(CLOSING_ENV) $(OPENROAD_RUN) -log $(2)/grt.log $(FLOW_DIR)/grt.tcl
 
 $(2)/route.hash: $(2)/grt.odb FORCE
-	$$(call stamp,$$@,$$< $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl,$(3) $(CLOSING_ENV))
+	$$(call stamp,$$@,$$< $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl,$(3) $(CLOSING_ENV) $(10))
 
 $(2)/route.odb: $(2)/route.hash
-	$(3) $(CLOSING_ENV) $(ROUTE_RUN) $(7) -log $(2)/route.log $(FLOW_DIR)/route.tcl
+	$(3) $(CLOSING_ENV) $(10) $(ROUTE_RUN) $(7) -log $(2)/route.log $(FLOW_DIR)/route.tcl
 
 $(2)/eco.hash: $(2)/route.odb FORCE
-	$$(call stamp,$$@,$$< $(4) $(FLOW_DIR)/eco.tcl,$(3) $(CLOSING_ENV))
+	$$(call stamp,$$@,$$< $(9) $(FLOW_DIR)/eco.tcl,$(8) $(CLOSING_ENV) $(10))
 
 $(2)/eco.odb: $(2)/eco.hash
-	$(3) $(CLOSING_ENV) $(ROUTE_RUN) $(7) -log $(2)/eco.log $(FLOW_DIR)/eco.tcl
+	$(8) $(CLOSING_ENV) $(10) $(ROUTE_RUN) $(7) -log $(2)/eco.log $(FLOW_DIR)/eco.tcl
 
 $(2)/final.hash: $(2)/eco.odb FORCE
-	$$(call stamp,$$@,$$< $(4) $(FLOW_DIR)/final.tcl,$(3) $(CLOSING_ENV))
+	$$(call stamp,$$@,$$< $(9) $(FLOW_DIR)/final.tcl,$(8) $(CLOSING_ENV))
 
 $(2)/final.odb: $(2)/final.hash
-	$(3) $(CLOSING_ENV) $(OPENROAD_RUN) -log $(2)/final.log $(FLOW_DIR)/final.tcl
+	$(8) $(CLOSING_ENV) $(OPENROAD_RUN) -log $(2)/final.log $(FLOW_DIR)/final.tcl
 
 $(2)/final.png: $(2)/final.odb $(FLOW_DIR)/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final $(3) $(OPENROAD_RUN) \
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final $(8) $(OPENROAD_RUN) \
 	  -log $(2)/picture_final.log $(FLOW_DIR)/picture.tcl
 
 $(2)/final.gds: $(2)/final.odb $(FLOW_DIR)/gds.py $(6)
@@ -315,13 +331,25 @@ $(2)/final.gds: $(2)/final.odb $(FLOW_DIR)/gds.py $(6)
 	  { tail -n 20 $(2)/gds.log; rm -f $$@; exit 1; }
 endef
 
-# The top's tree is balanced to the partition's final view.
-$(TOP_DIR)/cts.hash: $(CHAN_DIR)/views/qrr_chan_ss.lib
+# The top's tree is balanced to the partition's view after global routing,
+# and its ECO and reports take the final view.
+$(TOP_DIR)/cts.hash: $(CHAN_DIR)/views/grt/qrr_chan_ss.lib
+$(TOP_DIR)/eco.hash: $(CHAN_DIR)/views/qrr_chan_ss.lib
+
+# Each level stops the router after this many iterations, since its
+# single-threaded late iterations take several minutes each.
+CHAN_ROUTE_ITERATIONS = 8
+TOP_ROUTE_ITERATIONS  = 8
+
+TOP_CTS_INPUTS   = constraints/qrr_top.func.sdc $(CLOSING_INPUTS) \
+                   $(CHAN_DIR)/views/grt/qrr_chan_ss.lib $(CHAN_DIR)/views/grt/qrr_chan_ff.lib
+TOP_FINAL_INPUTS = constraints/qrr_top.func.sdc $(CLOSING_INPUTS) \
+                   $(CHAN_DIR)/views/qrr_chan_ss.lib $(CHAN_DIR)/views/qrr_chan_ff.lib
 
 CLOSING_INPUTS = $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/closing.mk
 
-$(eval $(call closing_stages,chan,$(CHAN_DIR),$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),,,4))
-$(eval $(call closing_stages,top,$(TOP_DIR),$(TOP_FINAL_ENV),constraints/qrr_top.func.sdc $(CLOSING_INPUTS) $(CHAN_DIR)/views/qrr_chan_ss.lib $(CHAN_DIR)/views/qrr_chan_ff.lib,$(CHAN_DIR)/views/qrr_chan.lef,$(CHAN_DIR)/final.gds,8))
+$(eval $(call closing_stages,chan,$(CHAN_DIR),$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),,,10,$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),ROUTE_ITERATIONS=$(CHAN_ROUTE_ITERATIONS)))
+$(eval $(call closing_stages,top,$(TOP_DIR),$(TOP_GRT_ENV),$(TOP_CTS_INPUTS),$(CHAN_DIR)/views/qrr_chan.lef,$(CHAN_DIR)/final.gds,12,$(TOP_FINAL_ENV),$(TOP_FINAL_INPUTS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)))
 
 # Views of the top for the chip, one session per corner as for the partition.
 .PHONY: top-views

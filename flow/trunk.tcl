@@ -83,17 +83,55 @@ set middle_x [expr {([lindex $pins_by_x 0 0] + [lindex $pins_by_x end 0]) / 2}]
 set root [split_net trunk_root $trunk_buffer $port_net]
 set register_root_net [[$root findITerm Y] getNet]
 
+# Repeaters stand at most this far apart along each leg, which keeps the
+# trunk near 25 ps a stage at the slow corner.
+set repeater_step [um 80.0]
+
+# Buffers from a net's driver at (x0, y0) to a point, south first and then
+# along the row. Returns the last buffer.
+proc add_leg {name master x0 y0 x1 y1 input_net} {
+  set step $::repeater_step
+  set points {}
+  set length [expr {abs($y1 - $y0)}]
+  set count [expr {int(ceil(double($length) / $step))}]
+  for {set i 1} {$i < $count} {incr i} {
+    lappend points [list $x0 [expr {$y0 + ($y1 - $y0) * $i / $count}]]
+  }
+  if {$y1 != $y0} {
+    lappend points [list $x0 $y1]
+  }
+  set length [expr {abs($x1 - $x0)}]
+  set count [expr {int(ceil(double($length) / $step))}]
+  for {set i 1} {$i <= $count} {incr i} {
+    lappend points [list [expr {$x0 + ($x1 - $x0) * $i / $count}] $y1]
+  }
+  if {![llength $points]} {
+    lappend points [list $x1 $y1]
+  }
+  set net $input_net
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set inst [add_buffer ${name}_$index $master $x $y $net]
+    set net [[$inst findITerm Y] getNet]
+    incr index
+  }
+  return $inst
+}
+
 # The register tree stays on the root's output, and the trunk leaves from a
 # second buffer on the port net.
-set top_in [add_buffer trunk_top $trunk_buffer [lindex [pin_location [$root findITerm A]] 0] \
-  [expr {[lindex [pin_location [$root findITerm A]] 1] - [um 2.0]}] $port_net]
-set middle [add_buffer trunk_middle $trunk_buffer $middle_x $row_y [[$top_in findITerm Y] getNet]]
+lassign [pin_location [$root findITerm A]] pin_x pin_y
+set top_in [add_buffer trunk_top $trunk_buffer $pin_x [expr {$pin_y - [um 2.0]}] $port_net]
+set middle [add_leg trunk_south $trunk_buffer $pin_x $pin_y $middle_x $row_y [[$top_in findITerm Y] getNet]]
 
 foreach side {west east} pair [list [lrange $pins_by_x 0 1] [lrange $pins_by_x 2 3]] {
   set x [expr {([lindex $pair 0 0] + [lindex $pair 1 0]) / 2}]
-  set branch [add_buffer trunk_$side $trunk_buffer $x $row_y [[$middle findITerm Y] getNet]]
-  foreach entry $pair {
-    [lindex $entry 2] connect [[$branch findITerm Y] getNet]
+  set branch [add_leg trunk_$side $trunk_buffer $middle_x $row_y $x $row_y [[$middle findITerm Y] getNet]]
+  foreach entry $pair end {a b} {
+    lassign $entry pin_x pin_y iterm
+    set leaf [add_leg trunk_${side}_$end $trunk_buffer $x $row_y $pin_x $row_y [[$branch findITerm Y] getNet]]
+    $iterm connect [[$leaf findITerm Y] getNet]
   }
 }
 
@@ -101,18 +139,22 @@ foreach side {west east} pair [list [lrange $pins_by_x 0 1] [lrange $pins_by_x 2
 # balance
 # ----------------------------------------------------------------------------
 
-# The partition's own insertion delay is the view's max_clock_tree_path on
-# core_clk at the slow corner.
+# The partition's own insertion delay is taken as the middle of the view's
+# min_clock_tree_path and max_clock_tree_path on core_clk at the slow corner,
+# which stands for the mean over its registers.
 proc partition_latency {} {
   set file [open [lindex $::env(BLOCK_LIBS_SS) 0]]
   set text [read $file]
   close $file
   set start [string first {pin("core_clk")} $text]
   set text [string range $text $start end]
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} $text -> value]} {
-    error "trunk: no max_clock_tree_path on core_clk in the partition view"
+  set pattern {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)}
+  set found [regexp -all -inline $pattern $text]
+  if {[lindex $found 1] ne "min" || [lindex $found 4] ne "max"} {
+    error "trunk: no clock tree path values on core_clk in the partition view"
   }
-  return $value
+  set values [list [lindex $found 2] [lindex $found 5]]
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
 proc mean_arrival {pins} {
@@ -125,13 +167,8 @@ proc mean_arrival {pins} {
 
 set_propagated_clock [get_clocks core_clk]
 set inside [partition_latency]
-set register_pins {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set cell [get_property [get_property $pin cell] ref_name]
-  if {[string match SDF* $cell] || [string match DFF* $cell]} {
-    lappend register_pins $pin
-  }
-}
+set register_cells [concat [get_cells -filter "ref_name =~ SDF*"] [get_cells -filter "ref_name =~ DFF*"]]
+set register_pins [get_pins -of_objects $register_cells -filter "lib_pin_name == CLK"]
 set partition_pins [get_pins u_chan*/core_clk]
 
 set chain 0

@@ -8,13 +8,19 @@ set stage $::env(VIEW_STAGE)
 set view_dir $out_dir/views
 
 # The placed view serves the top's floorplan and placement, with ideal
-# clocks. The final view carries the built tree, so that the top balances
-# its own registers to the partition's internal latency.
+# clocks. The view after global routing carries the built tree, so that the
+# top balances its own registers to the partition's internal latency while
+# the partition is routed. The final view serves the top's ECO and sign-off.
 read_physical
 if {$stage eq "place"} {
   load_checkpoint $out_dir/place.odb $::env(SDC_FUNC)
   estimate_parasitics -placement
   set view_dir $out_dir/views/place
+} elseif {$stage eq "grt"} {
+  set ::clock_tree_built 1
+  load_checkpoint $out_dir/grt.odb $::env(SDC_FUNC)
+  estimate_parasitics -global_routing
+  set view_dir $out_dir/views/grt
 } else {
   set ::clock_tree_built 1
   load_checkpoint $out_dir/final.odb $::env(SDC_FUNC)
