@@ -28,9 +28,11 @@ set worst_setup [sta::worst_slack -max]
 set worst_hold  [sta::worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $worst_setup $worst_hold]
 
-# A clean database is passed on as it is.
-if {$worst_setup >= 0 && $worst_hold >= 0} {
-  puts "eco: nothing to repair"
+# A clean database is passed on as it is, and so is one of a level whose
+# ECO is switched off.
+set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
+if {($worst_setup >= 0 && $worst_hold >= 0) || !$repair} {
+  puts "eco: nothing repaired"
   write_db $out_dir/eco.odb
   exit
 }

@@ -280,7 +280,7 @@ ROUTE_RUN = $(OPENROAD) -no_init -no_splash -exit -threads
 
 # $(call closing_stages,level,directory,environment,stage inputs,LEFs,GDS in,
 #   route threads,environment and inputs of the ECO and final stages,
-#   router settings)
+#   router settings,ECO settings)
 define closing_stages
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds
 $(1)-cts:   $(2)/cts.odb
@@ -309,10 +309,10 @@ $(2)/route.odb: $(2)/route.hash
 	$(3) $(CLOSING_ENV) $(10) $(ROUTE_RUN) $(7) -log $(2)/route.log $(FLOW_DIR)/route.tcl
 
 $(2)/eco.hash: $(2)/route.odb FORCE
-	$$(call stamp,$$@,$$< $(9) $(FLOW_DIR)/eco.tcl,$(8) $(CLOSING_ENV) $(10))
+	$$(call stamp,$$@,$$< $(9) $(FLOW_DIR)/eco.tcl,$(8) $(CLOSING_ENV) $(10) $(11))
 
 $(2)/eco.odb: $(2)/eco.hash
-	$(8) $(CLOSING_ENV) $(10) $(ROUTE_RUN) $(7) -log $(2)/eco.log $(FLOW_DIR)/eco.tcl
+	$(8) $(CLOSING_ENV) $(10) $(11) $(ROUTE_RUN) $(7) -log $(2)/eco.log $(FLOW_DIR)/eco.tcl
 
 $(2)/final.hash: $(2)/eco.odb FORCE
 	$$(call stamp,$$@,$$< $(9) $(FLOW_DIR)/final.tcl,$(8) $(CLOSING_ENV))
@@ -341,6 +341,10 @@ $(TOP_DIR)/eco.hash: $(CHAN_DIR)/views/qrr_chan_ss.lib
 CHAN_ROUTE_ITERATIONS = 8
 TOP_ROUTE_ITERATIONS  = 8
 
+# The partition's routed database goes to extraction as it is. Its ECO
+# reroutes the whole block, which takes longer than its route.
+CHAN_ECO_REPAIR = 0
+
 TOP_CTS_INPUTS   = constraints/qrr_top.func.sdc $(CLOSING_INPUTS) \
                    $(CHAN_DIR)/views/grt/qrr_chan_ss.lib $(CHAN_DIR)/views/grt/qrr_chan_ff.lib
 TOP_FINAL_INPUTS = constraints/qrr_top.func.sdc $(CLOSING_INPUTS) \
@@ -348,8 +352,8 @@ TOP_FINAL_INPUTS = constraints/qrr_top.func.sdc $(CLOSING_INPUTS) \
 
 CLOSING_INPUTS = $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/closing.mk
 
-$(eval $(call closing_stages,chan,$(CHAN_DIR),$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),,,10,$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),ROUTE_ITERATIONS=$(CHAN_ROUTE_ITERATIONS)))
-$(eval $(call closing_stages,top,$(TOP_DIR),$(TOP_GRT_ENV),$(TOP_CTS_INPUTS),$(CHAN_DIR)/views/qrr_chan.lef,$(CHAN_DIR)/final.gds,12,$(TOP_FINAL_ENV),$(TOP_FINAL_INPUTS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)))
+$(eval $(call closing_stages,chan,$(CHAN_DIR),$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),,,10,$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),ROUTE_ITERATIONS=$(CHAN_ROUTE_ITERATIONS),ECO_REPAIR=$(CHAN_ECO_REPAIR)))
+$(eval $(call closing_stages,top,$(TOP_DIR),$(TOP_GRT_ENV),$(TOP_CTS_INPUTS),$(CHAN_DIR)/views/qrr_chan.lef,$(CHAN_DIR)/final.gds,12,$(TOP_FINAL_ENV),$(TOP_FINAL_INPUTS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),ECO_REPAIR=1))
 
 # Views of the top for the chip, one session per corner as for the partition.
 .PHONY: top-views

@@ -32,6 +32,12 @@ the tree builder balances only coarsely (the gate pins themselves arrive at
 123 ps). The longest path is within the 350 ps limit, and the spread of
 128 ps is over the 60 ps that the specification plans for the partition.
 
+The partition's tree was built by the first version of ``cts.tcl``. Its
+later changes, the partition trunk hook and the rule that lets a memory
+clock pin join a clock gate's net, were not rerun on the partition, so its
+databases from P5 on come from that first version, and a clean build will
+differ in the memory clock nets.
+
 Partition global route (run P6)
 -------------------------------
 

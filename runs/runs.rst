@@ -6,10 +6,8 @@ Implementation runs
 ===================
 
 Every run is at SS 0.63 V 100 C with 5% derates and the specification's
-uncertainties, on placement parasitics with ideal clocks. No run has reached
-global routing yet, so overflow and DRC counts are not available, and hold
-is given only where the placement report was read for it. Cells exclude taps
-and macros.
+uncertainties. Up to P4 and T4 the runs are on placement parasitics with
+ideal clocks. Cells exclude taps, filler, decap and macros.
 
 The runs are given below in order.
 
@@ -28,7 +26,21 @@ T3     top     ABC at 750 ps,     placed        -97.4 ps    +8.5 ps     -26,160 
                depth-8 views
 T4     top     rounding, busy,    placed        -40.0 ps    +15.3 ps    -777 ps       n/r       n/r      n/r   52,934  8,310
                divide done
+P5     chan    clock tree,        tree,         +13.7 ps    +322.4 ps   0             +10.7 ps  n/r      n/r   15,365  2,243
+               repair             repaired
+P6     chan    global route,      global        -20.7 ps    +321.0 ps   -119.3 ps     +2.9 ps   0        n/r   16,326  2,314
+               repair, filler     route
+P7     chan    detailed route,    stopped       n/r         n/r         n/r           n/r       0        31    n/r     n/r
+               4 threads          (script)
+T5     top     stock tree         stopped       n/r         n/r         n/r           n/r       n/r      n/r   n/r     n/r
+T6     top     partition trunk    stopped       n/r         n/r         n/r           n/r       n/r      n/r   n/r     n/r
+T7     top     trunk repeaters,   tree,         -108.2 ps   +229.2 ps   -684.5 ps     -170.2 ps n/r      n/r   71,770  9,984
+               Icarus-clean RTL   repaired
 =====  ======  =================  ============  ==========  ==========  ============  ========  =======  ====  ======  =========
+
+From P5 on, the hold column is the worst of SS and FF, with the tree built.
+The DRC column of P7 is the router's own count after its eighth iteration.
+The runs after placement are described in ``closing_first_pass.rst``.
 
 n/r means not run or not read. The RX column gives the worst of the link
 clocks. The records of the runs that decided something are
