@@ -105,8 +105,21 @@ every corner.
    core_clk             hold       -170.2     -40289.9        574
    rdo_neighbour_clk    hold       -180.3     -10786.3         65
 
-Run T8 joins each memory clock pin to the net of the nearest flop or clock
-gate, so that a bank SRAM is clocked with its gates.
+Run T8 was meant to join each memory clock pin to the net of the nearest
+flop or clock gate, so that a bank SRAM is clocked with its gates. It chose
+the same nets as T7 and gave the same figures, so the rule did not reach
+the gates' nets (``g_bank[0].u_bank.u_write_gate.u_icg/CLK`` is on
+``clknet_leaf_13_core_clk``, while the bank's SRAM clock went to
+``clknet_leaf_5_core_clk_regs``, 100 um away). The cause is not found yet.
+
+Top global route (run T8)
+-------------------------
+
+Global routing of T8's database, with 71,770 cells, did not converge. The
+first pass left overflow, and the extra iterations reached 15 of 60 in
+25 minutes, about two minutes each, so the run was stopped. Its congestion
+report was not written. The 16,948 hold buffers of the tree stage are part
+of the load, so the next pass first fixes the bank SRAM clocks.
 
 Open after this pass
 --------------------

@@ -36,6 +36,8 @@ T5     top     stock tree         stopped       n/r         n/r         n/r     
 T6     top     partition trunk    stopped       n/r         n/r         n/r           n/r       n/r      n/r   n/r     n/r
 T7     top     trunk repeaters,   tree,         -108.2 ps   +229.2 ps   -684.5 ps     -170.2 ps n/r      n/r   71,770  9,984
                Icarus-clean RTL   repaired
+T8     top     memory clocks by   global route  n/r         n/r         n/r           n/r       not      n/r   71,770  9,984
+               clock gate         stopped                                                       cleared
 =====  ======  =================  ============  ==========  ==========  ============  ========  =======  ====  ======  =========
 
 From P5 on, the hold column is the worst of SS and FF, with the tree built.
