@@ -19,8 +19,13 @@ set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROU
 # extracted parasitics
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out_dir/eco_before.spef
+# Extraction drops the router's patches from the database in memory, so it
+# runs in a session of its own, and this one reads its SPEF.
+if {$::env(ECO_STEP) eq "extract"} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $out_dir/eco_before.spef
+  exit
+}
 read_spef -corner SS $out_dir/eco_before.spef
 read_spef -corner FF $out_dir/eco_before.spef
 

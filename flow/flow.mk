@@ -312,7 +312,8 @@ $(2)/eco.hash: $(2)/route.odb FORCE
 	$$(call stamp,$$@,$$< $(9) $(FLOW_DIR)/eco.tcl,$(8) $(CLOSING_ENV) $(10) $(11))
 
 $(2)/eco.odb: $(2)/eco.hash
-	$(8) $(CLOSING_ENV) $(10) $(11) $(ROUTE_RUN) $(7) -log $(2)/eco.log $(FLOW_DIR)/eco.tcl
+	$(8) $(CLOSING_ENV) $(10) $(11) ECO_STEP=extract $(ROUTE_RUN) $(7) -log $(2)/eco_extract.log $(FLOW_DIR)/eco.tcl
+	$(8) $(CLOSING_ENV) $(10) $(11) ECO_STEP=repair $(ROUTE_RUN) $(7) -log $(2)/eco.log $(FLOW_DIR)/eco.tcl
 
 $(2)/final.hash: $(2)/eco.odb FORCE
 	$$(call stamp,$$@,$$< $(9) $(FLOW_DIR)/final.tcl,$(8) $(CLOSING_ENV))
