@@ -162,15 +162,18 @@ following table.
        analysis and fails in silicon.
      - serious
      - The readout delays are taken against a virtual clock that carries the
-       neighbour's 590 ps latency.
-     - top sign-off timing at the fast corner (planned)
+       neighbour's 590 ps latency. After the first tree the readout misses
+       hold by 180 ps at FF, because that latency is kept at every corner.
+       The neighbour's latency at FF is still to be set.
+     - top timing after the tree (run T7); open
    * - S5
      - The top's IR analysis leaves out the partitions' current, so the
        top's drop is underestimated.
      - moderate
-     - The top's analysis must load each partition's supply pins with its
-       full power. This stays open until routing and IR analysis are built.
-     - top IR analysis (planned)
+     - The top's analysis loads each partition's M6 supply pins with that
+       partition's full power (``make ir-top``). On the placed top it reads
+       9.1% of drop, over the top's 2% share, so the top grid is open.
+     - ``ir-top`` and ``ir-check``
    * - S6
      - A marker that arrives after a barrier timeout is paired with the next
        operation.

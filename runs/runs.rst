@@ -32,6 +32,9 @@ P6     chan    global route,      global        -20.7 ps    +321.0 ps   -119.3 p
                repair, filler     route
 P7     chan    detailed route,    stopped       n/r         n/r         n/r           n/r       0        31    n/r     n/r
                4 threads          (script)
+P8     chan    detailed route,    routed,       +1.1 ps     +353.7 ps   0             +3.3 ps   0        13    16,326  2,314
+               8 iterations,      signed-off
+               10 threads         run
 T5     top     stock tree         stopped       n/r         n/r         n/r           n/r       n/r      n/r   n/r     n/r
 T6     top     partition trunk    stopped       n/r         n/r         n/r           n/r       n/r      n/r   n/r     n/r
 T7     top     trunk repeaters,   tree,         -108.2 ps   +229.2 ps   -684.5 ps     -170.2 ps n/r      n/r   71,770  9,984
@@ -41,7 +44,9 @@ T8     top     memory clocks by   global route  n/r         n/r         n/r     
 =====  ======  =================  ============  ==========  ==========  ============  ========  =======  ====  ======  =========
 
 From P5 on, the hold column is the worst of SS and FF, with the tree built.
-The DRC column of P7 is the router's own count after its eighth iteration.
+The DRC column of P7 is the router's own count after its eighth iteration,
+and that of P8 the sign-off run's router markers. P8's slack is from the
+sign-off run, with extracted parasitics (``signoff_chan_first.rst``).
 The runs after placement are described in ``closing_first_pass.rst``.
 
 n/r means not run or not read. The RX column gives the worst of the link

@@ -1,0 +1,38 @@
+..  ==========================================================================
+..  rtl_freeze.rst : RTL freeze and the outline it gives
+..  ==========================================================================
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 2f1fa1e. Its last change made the top readable
+by Icarus, because the four-state run failed to compile (``qrr_crossbar``,
+``qrr_batch_control`` and ``qrr_readout``). From here on, each RTL change
+names the report, review finding or failing test that calls for it.
+
+At the freeze, the bench has eight runs that pass, with 100% of lines and
+branches covered at both levels (``signoff run --only coverage``), and the
+mutation check passes at both levels.
+
+Outline from the measured areas
+-------------------------------
+
+The specification's utilization counts standard cells, SRAMs and hardened
+partitions over the core. The cell areas below are measured after the
+clock tree and repair for the partition (run P6) and after placement for the
+top (the top's tree is not settled, run T7), so the top's figure grows with
+its tree and hold buffers.
+
+=============  ===========  ===========  ======  =============  ==================
+Level          Cells (um2)  SRAMs (um2)  Target  Core (um2)     Die (um)
+=============  ===========  ===========  ======  =============  ==================
+``qrr_chan``   2,313.7      3,745.3      54%     11,220         124.8 x 91.8
+``qrr_top``    8,243.3      11,235.8     52%     125,561        about 560 x 224
+=============  ===========  ===========  ======  =============  ==================
+
+The partition keeps its 90.72 um core height, which the 84 um SRAMs set, and
+its die adds the 0.54 um margin on each side. The top's figure includes the
+four partitions at 11,453 um2 each and keeps the 2.5:1 outline. The present
+outlines (118.6 x 91.8 um and 554.0 x 222.2 um) were sized from the first
+synthesis with 12% growth, and the hold buffers of the tree stage have taken
+the partition to 56.8%.

@@ -10,61 +10,65 @@ partition `qrr_chan`, placed four times, and the top `qrr_top` with eight
 bin banks, batch control, the normalizer and the readout. It holds 32 SRAM
 macros.
 
-![Placed top, qrr_top, run T4](runs/qrr_top_place.png)
+![Routed partition, qrr_chan, run P8](runs/qrr_chan_route.png)
 
 The specification is `doc/plan.rst`, the ports and their behaviour are in
 `doc/interface.rst`, and the design review table is `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size, the
-partition has its clock tree and global route, and its detailed route is the
-run in progress. The top has its clock tree. No level has a routed database,
-a GDS or a full sign-off run on record yet. The figures below come from the
-runs of `runs/runs.rst` named in each row, made from the scripts of commit
-a5f5a4b, except that the partition's tree (P5, P6) was built by the first
-`cts.tcl`, before the trunk hook and the clock-gate rule for memory clock
-pins were added (`runs/closing_first_pass.rst`). They rest on placement or
-global-route parasitics and on typical-only SRAM views, so they are
-estimates.
+The design is **not signed off**. The partition is routed and has a GDS and
+a full sign-off run on record (run P8, `runs/signoff_chan_first.rst`), which
+ends SIGNOFF FAIL with 21 checks passed and 7 failed. The top has its clock
+tree, which misses hold at the bank SRAMs, and its global route was stopped
+with overflow (run T8), so it has no routed database, GDS or sign-off run
+yet. The RTL is frozen at commit 2f1fa1e (`runs/rtl_freeze.rst`).
+
+The partition's figures come from `signoff run` on run P8, made by the
+scripts of commit 797a075 with the tree of run P5 (`runs/closing_first_pass.rst`
+says how that tree's script differs). The top's figures come from run T7 of
+`runs/runs.rst`, on placement parasitics after the tree. The SRAM views are
+typical-only, so every figure that rests on them is an estimate.
 
 The targets against the measured results are given below.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | Sustained rate, four links | at least 2.0 updates per cycle | 2.025 (bench `workload`, no overflow) | met |
-| `core_clk` setup, partition | 1.0 GHz | -20.7 ps at global route (P6) | open |
+| `core_clk` setup, partition | 1.0 GHz | +1.1 ps at SS, routed and extracted (P8) | met |
 | `core_clk` setup, top | 1.0 GHz | -108.2 ps after the tree (T7) | open |
-| RX clocks setup | 500 MHz, link window 320 ps | partition +321.0 ps (P6), top +229.2 ps (T7) | met before routing |
-| Hold, SS and FF | 8 ps uncertainty | partition +2.9 ps (P6); top -170.2 ps at the bank SRAMs and -180.3 ps at the readout (T7) | open |
-| `core_clk` insertion and skew | 590 ps pin, 350 ps port, 100 ps skew | partition 200 to 328 ps inside; top registers at 559 ps mean, partitions at 565 ps mean (T7) | open |
-| RX insertion, skew, lane spread | 200 ps, 80 ps, 60 ps | 153 to 204 ps inside the partition (P6) | open |
+| RX clocks setup | 500 MHz, link window 320 ps | partition met in sign-off (P8), top +229.2 ps (T7) | partition met |
+| Hold, SS and FF | 8 ps uncertainty | partition func +3.3 ps at FF, shift -53 ps at SS on 6 endpoints (P8); top -170.2 ps at the bank SRAMs, -180.3 ps at the readout (T7) | open |
+| `core_clk` insertion and skew | 590 ps pin, 350 ps port, 100 ps skew | partition 200 to 328 ps inside (P6 view); top registers 559 ps mean, partitions 565 ps mean (T7) | open |
+| RX insertion, skew, lane spread | 200 ps, 80 ps, 60 ps | 153 to 204 ps inside the partition (P6 view); the flat checks need the top's netlist | open |
 | SLVT share | at most 32% | partition 1.9%, top 5.3% | met |
-| Utilization | partition 54%, top 52% | partition 56.8% after the tree (cells 2,314 um2 and macros 3,745 um2 over 10,660 um2) | open |
+| Utilization | partition 54%, top 52% | partition 57.3% routed (P8), top 51.6% placed | open |
 | Channels between partitions | at most 12 um | 10.8 um | met |
 | Outline | about 2.5:1 | 554.0 x 222.2 um (2.49:1) | met |
-| Static IR drop | 1% partition, 2% top, 3% in sum | 1.65% and 9.1% on the placed databases with default activity (`ir-chan`, `ir-top`) | open |
-| Cells | about 98,000 | 4 x 16,326 + 71,770 = 137,074 after the tree and hold repair | open |
+| Static IR drop | 1% partition, 2% top, 3% in sum | partition 1.17% at the workload (P8); top 9.1% on its placed database with default activity (`ir-top`) | open |
+| Cells | about 98,000 | 4 x 16,326 + 71,770 = 137,074 after the trees and hold repair | open |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | met |
 
-What is closed: the specification and review table, the reference model, the
-two Murphi models (`make model`), the RTL of both levels, the self-checking
-testbench (eight runs, all passing, 100% line and branch coverage), the
-constraints of both levels in both modes, the clock-domain crossing schemes
-(signoff's `crossings` passes at both levels), the four-state Icarus run
-(`make xcheck`), the scan shift simulation on netlists before routing (all
-20 chains), and the flow through placement with its own floorplan and
-placement checks. The mutation check passes at both levels (partition 93%
-and 100% of control mutants, top 90% and 90%).
+Every miss stands in `signoff/pending` with its figure.
 
-What is open: detailed routing, GDS, views after routing and the full
-sign-off run of both levels; the clock latencies, which are long at both
-levels; the top's hold at the bank SRAMs and at the readout; the power grid,
-whose drop is over its share at both levels; and utilization, which the
-hold buffers have pushed over 54% in the partition. The rows of
-`signoff/pending` list each miss of the project's own checks with its
-figure. The detailed router takes about three hours for the partition on 4
-threads, so each routing pass is slow.
+What is closed: the specification and review table, the reference model, the
+two Murphi models (`make model`), the RTL of both levels (frozen), the
+self-checking testbench (eight runs, all passing, 100% line and branch
+coverage, also on the partition's final netlist in `gatesim`), the
+constraints of both levels in both modes, the clock-domain crossing schemes,
+the four-state Icarus run (`make xcheck`), the scan shift simulation on the
+partition's final netlist (all four chains), and the partition's flow to GDS
+with DRC, equivalence, structure, power and gate-level simulation passing in
+sign-off. The mutation check passes at both levels (partition 93% and 100%
+of control mutants, top 90% and 90%).
+
+What is open: at the partition, hold in shift mode, scan-enable slew, port
+buffers, one gated clock branch's slew, the 13 markers that the stopped
+router left, and the IR drop. At the top, the clock tree (the bank SRAMs'
+clocks, the long latency of the tree and trunk, the readout's hold against
+the neighbour's clock at FF), global and detailed routing, the GDS, views
+and its sign-off run. The detailed router takes over an hour for the
+partition on 10 threads, so each routing pass is slow.
 
 Deviations from the requirements, both derived in the specification: the
 bank's bypass add is 46 bits, not 47, by the word-growth rule; the RX FIFO is
