@@ -36,7 +36,9 @@ The partition's tree was built by the first version of ``cts.tcl``. Its
 later changes, the partition trunk hook and the rule that lets a memory
 clock pin join a clock gate's net, were not rerun on the partition, so its
 databases from P5 on come from that first version, and a clean build will
-differ in the memory clock nets.
+differ in the memory clock nets. The content stamp of the partition's tree
+stage was renewed without a rebuild after each of those changes, so that
+make kept the tree.
 
 Partition global route (run P6)
 -------------------------------
