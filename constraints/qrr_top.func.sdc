@@ -26,9 +26,21 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # The readout neighbour abuts and is clocked from the same root 590 ps later
 # at SS. This virtual clock carries that latency, so that readout hold is
 # judged against the neighbour's registers and not against the mean arrival
-# of this block's own. The fast corner is held to the same figure.
+# of this block's own. The neighbour's tree is built from the same cells, so
+# at the other corners its latency is scaled as this block's own register
+# tree scales from SS, 0.67 at FF and 0.79 at TT on the tree of run T9.
+# Sessions that load several corners at once take the FF figure, where hold
+# binds.
+set neighbour_corner FF
+foreach name {SIGNOFF_CORNER CHECK_CORNER CORNER} {
+  if {[info exists ::env($name)]} {
+    set neighbour_corner $::env($name)
+    break
+  }
+}
+set neighbour_latency [dict get {SS 590 TT 466 FF 395} $neighbour_corner]
 create_clock -name rdo_neighbour_clk -period 1000
-set_clock_latency -source 590 [get_clocks rdo_neighbour_clk]
+set_clock_latency -source $neighbour_latency [get_clocks rdo_neighbour_clk]
 set_clock_uncertainty -setup 30 [get_clocks rdo_neighbour_clk]
 set_clock_uncertainty -hold  8  [get_clocks rdo_neighbour_clk]
 

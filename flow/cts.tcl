@@ -15,6 +15,37 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# input port buffers
+# ----------------------------------------------------------------------------
+
+# Every input that switches enters through one buffer at its pin. Inputs
+# that already drive a single buffer, as the top's link pins do, are left.
+set port_buffer_cell BUFx4_ASAP7_75t_L
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [string match *clk [$bterm getName]]} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {![llength $loads]} {
+    continue
+  }
+  set first_load [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match BUF* [$first_load getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell \
+    -location [list $x $y] -buffer_name port_buffer_$port_buffers
+  incr port_buffers
+}
+detailed_placement
+puts "cts: $port_buffers input port buffers"
+
+# ----------------------------------------------------------------------------
 # memory clock pins off the tree
 # ----------------------------------------------------------------------------
 
@@ -61,91 +92,232 @@ set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
-  -repair_clock_nets
+  -balance_levels -repair_clock_nets
 
 # ----------------------------------------------------------------------------
 # memory clock pins onto the register tree
 # ----------------------------------------------------------------------------
 
-# Each pin joins the clock net of the sink nearest to it, a flop or a clock
-# gate, so that the memory is clocked with the registers on both sides of
-# it. Most registers around a memory sit behind a clock gate, whose input
-# net is then the one taken.
-proc pin_center {iterm} {
+# Each memory clock pin gets a buffer of its own beside it, fed from the
+# ungated tree net whose arrival lies just ahead of the registers that
+# drive the memory's inputs. Delay buffers then close the gap, so that the
+# memory is clocked with its write registers. A clock gate's output net is
+# never taken, since the memory must see every edge.
+proc pin_location {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc is_clock_sink {iterm} {
-  set master [[$iterm getInst] getMaster]
-  if {[$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} {
-    return 0
-  }
-  return [expr {[$master isSequential] || [string match ICG* [$master getName]]}]
+proc add_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block ${name}_out]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+  return $inst
 }
 
-proc leaf_nets_of {root_net} {
-  set leaves {}
+# Puts a buffer between a net's driver and its loads.
+proc split_net {name master net} {
+  set block [ord::get_db_block]
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver ne ""} {
+    lassign [pin_location $driver] x y
+  } else {
+    set bterm [lindex [$net getBTerms] 0]
+    set box [$bterm getBBox]
+    set x [$box xMin]
+    set y [expr {[$box yMin] - 2 * [$block getDbUnitsPerMicron]}]
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set inst [add_buffer $name $master $x $y $net]
+  foreach iterm $loads {
+    $iterm connect [[$inst findITerm Y] getNet]
+  }
+  return $inst
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc arrival {iterm} {
+  return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+
+# Nets of the ungated tree below a root net, through buffers only.
+proc tree_nets_of {root_net} {
+  set nets {}
   set pending [list $root_net]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set has_sink 0
+    lappend nets $net
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
       }
       set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[is_clock_sink $iterm]} {
-        set has_sink 1
-      } elseif {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]] || [string match BUF* [$master getName]]} {
+      if {[string match BUF* [[$inst getMaster] getName]]} {
         set output [$inst findITerm Y]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
         }
       }
     }
-    if {$has_sink} {
-      lappend leaves $net
-    }
   }
-  return $leaves
+  return $nets
 }
 
-set leaf_cache [dict create]
-foreach entry $memory_clock_pins {
-  lassign $entry iterm root_net
-  set root_name [$root_net getName]
-  if {![dict exists $leaf_cache $root_name]} {
-    dict set leaf_cache $root_name [leaf_nets_of $root_net]
+# Mean arrival at the registers that drive a memory's data, address and
+# control pins.
+proc write_register_arrival {inst clock_pins} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$iterm getNet] eq "NULL" || [$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[lsearch -exact $clock_pins [$mterm getName]] >= 0} {
+      continue
+    }
+    lappend inputs [sta_pin $iterm]
   }
-  lassign [pin_center $iterm] px py
-  set best ""
-  set best_distance 1e18
-  foreach net [dict get $leaf_cache $root_name] {
-    foreach sink [$net getITerms] {
-      if {[$sink isOutputSignal] || ![is_clock_sink $sink]} {
-        continue
-      }
-      lassign [pin_center $sink] sx sy
-      set distance [expr {abs($sx - $px) + abs($sy - $py)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best $net
-      }
+  set total 0.0
+  set count 0
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    if {![string match {[SD]DF*} [get_property $cell ref_name]]} {
+      continue
+    }
+    set value [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] arrival_max_rise]
+    set total [expr {$total + $value}]
+    incr count
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$total / $count}]
+}
+
+# The feed costs a ps for each ps of delay buffers that it needs, and
+# 0.3 ps for each um of wire from its driver to the memory. The margin is
+# the delay expected from the feed's driver to the memory pin.
+proc choose_feed {iterm target margin nets} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [pin_location $iterm] px py
+  set best [lindex $nets 0]
+  set best_cost 1e18
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set early [expr {$target - $margin - [arrival $driver]}]
+    if {$early < 0} {
+      continue
+    }
+    lassign [pin_location $driver] dx dy
+    set distance [expr {double(abs($dx - $px) + abs($dy - $py)) / $dbu}]
+    set cost [expr {$early + 0.3 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $net
     }
   }
-  if {$best eq ""} {
-    puts "cts: no leaf net for [[$iterm getInst] getName]/[[$iterm getMTerm] getName], left on $root_name"
+  return $best
+}
+
+proc move_input {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set memory_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set memory_delay  [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set tree_cache [dict create]
+set memory_feeds {}
+set index 0
+foreach entry $memory_clock_pins {
+  lassign $entry iterm root_net
+  set inst [$iterm getInst]
+  set name [$inst getName]/[[$iterm getMTerm] getName]
+  set target [write_register_arrival $inst {clk wclk rclk}]
+  set root_name [$root_net getName]
+  if {![dict exists $tree_cache $root_name]} {
+    dict set tree_cache $root_name [tree_nets_of $root_net]
+  }
+  if {$target eq ""} {
+    puts "cts: no registers drive $name, left on $root_name"
     $iterm connect $root_net
     continue
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its nearest sink" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
+
+  set buffer [add_buffer memory_clock_$index $memory_buffer {*}[pin_location $iterm] $root_net]
+  $iterm connect [[$buffer findITerm Y] getNet]
+  set feed [choose_feed $iterm $target 30.0 [dict get $tree_cache $root_name]]
+  move_input [$buffer findITerm A] $feed
+  lappend memory_feeds [list $iterm $buffer $target 30.0 [dict get $tree_cache $root_name]]
+  puts [format "cts: %s fed from %s, registers at %.1f ps" $name [$feed getName] $target]
+  incr index
 }
+detailed_placement
+
+# A memory more than 10 ps late moves to an earlier feed, and one more than
+# 10 ps early gets a delay buffer ahead of its own buffer.
+set delay_index 0
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  set changed 0
+  set next_feeds {}
+  foreach feed $memory_feeds {
+    lassign $feed iterm buffer target margin nets
+    set gap [expr {$target - [arrival $iterm]}]
+    set input [$buffer findITerm A]
+    set feed_driver [[$input getNet] getFirstOutput]
+    set delayed [expr {$feed_driver ne "NULL" && [string match memory_delay* [[$feed_driver getInst] getName]]}]
+    if {$gap < -10.0 && !$delayed} {
+      set margin [expr {$margin - $gap}]
+      move_input $input [choose_feed $iterm $target $margin $nets]
+      incr changed
+    } elseif {$gap > 10.0} {
+      set net [$input getNet]
+      $input disconnect
+      set delay [add_buffer memory_delay_$delay_index $memory_delay {*}[pin_location $input] $net]
+      $input connect [[$delay findITerm Y] getNet]
+      incr delay_index
+      incr changed
+    }
+    lappend next_feeds [list $iterm $buffer $target $margin $nets]
+  }
+  set memory_feeds $next_feeds
+  if {$changed == 0} {
+    break
+  }
+  detailed_placement
+}
+estimate_parasitics -placement
+foreach feed $memory_feeds {
+  lassign $feed iterm buffer target
+  puts [format "cts: %s/%s at %.1f ps, registers at %.1f ps" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [arrival $iterm] $target]
+}
+puts "cts: $delay_index memory delay buffers"
 
 # ----------------------------------------------------------------------------
 # partition trunk
@@ -175,7 +347,7 @@ report_clock_skew > $out_dir/cts_skew_before.rpt
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 15
 repair_timing -setup -repair_tns 100 -max_passes 8
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
 

@@ -291,10 +291,11 @@ $(1)-final: $(2)/final.odb
 $(1)-gds:   $(2)/final.gds $(2)/final.png
 
 $(2)/cts.hash: $(2)/place.odb FORCE
-	$$(call stamp,$$@,$$< $(4) $(FLOW_DIR)/cts.tcl,$(3) $(CLOSING_ENV))
+	$$(call stamp,$$@,$$< $(4) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/trunk.tcl $(FLOW_DIR)/shift_hold.tcl,$(3) $(CLOSING_ENV))
 
 $(2)/cts.odb: $(2)/cts.hash
 	$(3) $(CLOSING_ENV) $(OPENROAD_RUN) -log $(2)/cts.log $(FLOW_DIR)/cts.tcl
+	$(3) $(CLOSING_ENV) $(OPENROAD_RUN) -log $(2)/shift_hold.log $(FLOW_DIR)/shift_hold.tcl
 
 $(2)/grt.hash: $(2)/cts.odb FORCE
 	$$(call stamp,$$@,$$< $(4) $(FLOW_DIR)/grt.tcl,$(3) $(CLOSING_ENV))
@@ -338,13 +339,15 @@ $(TOP_DIR)/cts.hash: $(CHAN_DIR)/views/grt/qrr_chan_ss.lib
 $(TOP_DIR)/eco.hash: $(CHAN_DIR)/views/qrr_chan_ss.lib
 
 # Each level stops the router after this many iterations, since its
-# single-threaded late iterations take several minutes each.
+# single-threaded late iterations take several minutes each. The top's
+# first iterations are expected to take most of an hour each.
 CHAN_ROUTE_ITERATIONS = 8
-TOP_ROUTE_ITERATIONS  = 8
+TOP_ROUTE_ITERATIONS  = 5
 
-# The partition's routed database goes to extraction as it is. Its ECO
-# reroutes the whole block, which takes longer than its route.
+# The routed databases go to extraction as they are. An ECO reroutes the
+# whole level, which takes longer than its route.
 CHAN_ECO_REPAIR = 0
+TOP_ECO_REPAIR  = 0
 
 TOP_CTS_INPUTS   = constraints/qrr_top.func.sdc $(CLOSING_INPUTS) \
                    $(CHAN_DIR)/views/grt/qrr_chan_ss.lib $(CHAN_DIR)/views/grt/qrr_chan_ff.lib
@@ -354,7 +357,7 @@ TOP_FINAL_INPUTS = constraints/qrr_top.func.sdc $(CLOSING_INPUTS) \
 CLOSING_INPUTS = $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/closing.mk
 
 $(eval $(call closing_stages,chan,$(CHAN_DIR),$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),,,10,$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),ROUTE_ITERATIONS=$(CHAN_ROUTE_ITERATIONS),ECO_REPAIR=$(CHAN_ECO_REPAIR)))
-$(eval $(call closing_stages,top,$(TOP_DIR),$(TOP_GRT_ENV),$(TOP_CTS_INPUTS),$(CHAN_DIR)/views/qrr_chan.lef,$(CHAN_DIR)/final.gds,12,$(TOP_FINAL_ENV),$(TOP_FINAL_INPUTS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),ECO_REPAIR=1))
+$(eval $(call closing_stages,top,$(TOP_DIR),$(TOP_GRT_ENV),$(TOP_CTS_INPUTS),$(CHAN_DIR)/views/qrr_chan.lef,$(CHAN_DIR)/final.gds,12,$(TOP_FINAL_ENV),$(TOP_FINAL_INPUTS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),ECO_REPAIR=$(TOP_ECO_REPAIR)))
 
 # Views of the top for the chip, one session per corner as for the partition.
 .PHONY: top-views

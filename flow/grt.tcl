@@ -31,7 +31,7 @@ global_route -congestion_iterations 60 -congestion_report_file $out_dir/grt_cong
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 15
 repair_timing -setup -repair_tns 100 -max_passes 8
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
 

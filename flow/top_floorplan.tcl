@@ -90,11 +90,16 @@ set partition_top [expr {$partition_y + $partition_height}]
 
 # Eight banks upright in the north strip as four facing pairs. In each pair
 # the west SRAM is MY and the east one R0, so both face their pins into the
-# channel that holds the two bank pipelines.
+# channel that holds the two bank pipelines. The SRAMs stand against the
+# north edge, so the band between them and the partitions is one piece,
+# wide enough for the crossbar's wires that run east and west to the outer
+# banks. With the banks lower, about 1,500 nets crossed each inner SRAM
+# above its blocked lower layers, where M6 alone has about 900 tracks.
 set banks [macros_of fakeram_256x128]
-set sram_width 16.72
+set sram_width  16.72
+set sram_height 84.0
 set pair_channel 25.92
-set bank_y [expr {$partition_top + 10.8}]
+set bank_y [expr {$core_y0 + floor(($core_y1 - 2.16 - $sram_height - $core_y0) / $row_height) * $row_height}]
 for {set pair 0} {$pair < 4} {incr pair} {
   set pair_x [expr {$core_x0 + $core_width * (2 * $pair + 1) / 8.0}]
   set west_x [expr {$pair_x - $pair_channel / 2.0 - $sram_width}]

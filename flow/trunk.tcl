@@ -11,58 +11,13 @@
 # registers see the same mean latency.
 
 set db        [ord::get_db]
-set trunk_buffer [$db findMaster BUFx12_ASAP7_75t_L]
+# The trunk takes the fastest threshold voltage, since its latency is added
+# to the partitions' whole tree. It is a few dozen cells.
+set trunk_buffer [$db findMaster BUFx12_ASAP7_75t_SL]
 set delay_buffer [$db findMaster BUFx4_ASAP7_75t_L]
 
 proc um {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
-proc pin_location {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc add_buffer {name master x y input_net} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input_net
-  set output_net [odb::dbNet_create $block ${name}_out]
-  $output_net setSigType CLOCK
-  [$inst findITerm Y] connect $output_net
-  return $inst
-}
-
-# Puts a buffer between a net's driver and its loads.
-proc split_net {name master net} {
-  set block [ord::get_db_block]
-  set loads {}
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend loads $iterm
-    }
-  }
-  if {$driver ne ""} {
-    lassign [pin_location $driver] x y
-  } else {
-    set bterm [lindex [$net getBTerms] 0]
-    set box [$bterm getBBox]
-    set x [$box xMin]
-    set y [expr {[$box yMin] - [um 2.0]}]
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-  }
-  set inst [add_buffer $name $master $x $y $net]
-  foreach iterm $loads {
-    $iterm connect [[$inst findITerm Y] getNet]
-  }
-  return $inst
 }
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,120 @@
+..  ==========================================================================
+..  closing_second_pass.rst : clock trees, routing and floorplan, second pass
+..  ==========================================================================
+
+Clock trees and routing, second pass
+====================================
+
+These runs rebuild the partition from its clock tree with the present
+``cts.tcl``, so that its databases no longer come from the first version of
+that script, and take the top through its tree again. All figures are at SS
+with the SDC's derates unless a line names FF. Slack after the tree is on
+placement or global-route parasitics, so it is an estimate.
+
+Changes to the tree stage
+-------------------------
+
+The changes below apply to both levels.
+
+* Every switching input without a buffer gets a ``BUFx4_ASAP7_75t_L`` at its
+  pin before the tree is built. Inputs that already drive a single buffer,
+  as the top's link pins do, are left.
+* Each memory clock pin gets a buffer of its own beside the pin. The buffer
+  is fed from the ungated tree net whose arrival is about 30 ps ahead of the
+  mean arrival at the registers that drive the memory's inputs. A memory more
+  than 10 ps late moves to an earlier net, and one more than 10 ps early gets
+  delay buffers. The earlier rule hung the pin on the nearest leaf and left
+  the bank SRAMs up to 275 ps late at FF (run T7).
+* The tree is built with ``-balance_levels``.
+* ``repair_design`` keeps a slew margin of 15%, for the scan enable net.
+* A second session, ``shift_hold.tcl``, repairs hold from the shift-mode SDC,
+  where the tester clock reaches both domains of each synchronizer.
+* At the top, the trunk buffers are SLVT ``BUFx12``.
+
+Partition (run P9)
+------------------
+
+The tree stage added 27 port buffers. The ten memory clock pins were set
+within 10 ps of their registers with 12 delay buffers, except the first map
+SRAM, which is 22 ps late (241 ps against 219 ps).
+
+::
+
+   cts: u_accum.g_set\[0\].g_half\[0\].u_regfile.u_regfile/wclk at 252.4 ps, registers at 258.8 ps
+   cts: u_ring_map.g_bank\[0\].u_sram.u_ram/clk at 241.1 ps, registers at 219.1 ps
+   cts: 12 memory delay buffers
+
+Shift-mode hold was -82.4 ps at 123 endpoints before its repair, and
++13.0 ps after 171 buffers. The view after global routing gives 179 to
+302 ps on ``core_clk`` inside the partition (200 to 328 ps in P6) and 153 to
+194 ps on ``rx_clk``.
+
+The partition's stages are compared below with run P6, the last one on the
+same placement.
+
+==================  ============  ============
+Figure              P6            P9
+==================  ============  ============
+setup after tree    +13.7 ps      +5.8 ps
+hold after tree     +10.7 ps      +12.2 ps
+setup, global route -20.7 ps      +2.2 ps
+hold, global route  +2.9 ps       +14.3 ps
+overflow            0             0
+cells               16,326        14,655
+==================  ============  ============
+
+Top tree (run T9)
+-----------------
+
+Run T9 built the top's tree on the placement of T4 to T8. The bank SRAM
+clocks came within 8 ps of their write registers, and the trunk reached
+the partition clock ports at 259 ps before repair (301 ps in T7). One delay
+buffer on the register root balanced the two sides at 490 and 499 ps.
+
+::
+
+   cts: g_bank\[0\].u_bank.u_sram.u_ram/clk at 430.0 ps, registers at 429.1 ps
+   cts: g_bank\[6\].u_bank.u_sram.u_ram/clk at 367.0 ps, registers at 372.8 ps
+   trunk: top registers 490.4 ps, partition registers 499.0 ps (240.5 inside)
+
+Repair after the tree left the figures below.
+
+::
+
+   core_clk             setup       -77.6       -434.9         21
+   core_clk             hold        -41.2       -918.6         82
+   rdo_neighbour_clk    hold         13.5          0.0          0
+
+   placed cells              65069
+
+Hold repair inserted 515 buffers, against 16,948 in T7. The worst setup
+paths end at the clock gates of the input buffers
+(``g_input[3].u_input.u_buffer.u_head_gate.u_icg``), whose clock pins arrive
+about 100 ps before the registers that they gate. The worst hold paths are
+scan paths between neighbouring flops of the lag table
+(``u_lag_table.g_lag[62].entry[10]_reg`` to ``g_lag[63].entry[10]_reg``),
+whose clocks arrive 170 ps apart. On the final tree, the register clock
+pins arrive at 448 to 570 ps, the partition ports at 300 ps and the bank
+SRAMs at 425 to 512 ps.
+
+Global routing of T9 did not converge. After 30 minutes it was at the 18th
+of 60 extra iterations, as in T8, and it was stopped. A count of the nets
+whose pins lie east and west of a bank SRAM, and all within the SRAM's
+height, showed where the wires go.
+
+=======  ============  ==============
+SRAM     x (um)        nets over it
+=======  ============  ==============
+bank 1   82.6          294
+bank 2   178.1         890
+bank 3   220.7         1,485
+bank 4   316.2         1,503
+bank 5   358.8         761
+bank 6   454.3         308
+=======  ============  ==============
+
+The SRAMs block M1 to M4, so over their 84 um height only M6 runs east and
+west, with about 900 tracks after the grid and the routing reserve. The
+free strip height of 41 um was split in a band of 11 um under the SRAMs and
+one of 30 um over them, so the crossbar's wires to the outer banks had no
+room around the inner SRAMs.
