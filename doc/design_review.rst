@@ -162,10 +162,11 @@ following table.
        analysis and fails in silicon.
      - serious
      - The readout delays are taken against a virtual clock that carries the
-       neighbour's 590 ps latency. After the first tree the readout misses
-       hold by 180 ps at FF, because that latency is kept at every corner.
-       The neighbour's latency at FF is still to be set.
-     - top timing after the tree (run T7); open
+       neighbour's 590 ps latency at SS. At FF and TT the latency is scaled
+       as the top's own register tree scales (395 ps and 466 ps), because
+       the neighbour's tree is built from the same cells. Hold against it is
+       +11.9 ps after the tree of run T10.
+     - top timing after the tree (run T10); open until the top is routed
    * - S5
      - The top's IR analysis leaves out the partitions' current, so the
        top's drop is underestimated.

@@ -637,9 +637,11 @@ pin-to-D mismatch over the 21 lanes, top port band          10 ps
 The readout port has 450 ps of input and output delay (maximum) and 0 ps
 (minimum) because the neighbour abuts. These delays are taken against a
 virtual clock ``rdo_neighbour_clk`` of 1.0 ns that carries 590 ps of clock latency,
-which is the neighbour's insertion delay. The top's own readout registers
+which is the neighbour's insertion delay at SS. The top's own readout registers
 sit earlier on their tree, so against an ideal clock the hold check would
-pass while the neighbour's capture fails.
+pass while the neighbour's capture fails. The neighbour's tree is built
+from the same cells, so its latency at the other corners is taken to scale
+as the top's register tree does: 395 ps at FF and 466 ps at TT.
 
 The partition's core ports are budgeted against ``core_clk`` at the
 partition's register latency (target 250 ps), because the top registers on

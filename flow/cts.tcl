@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# input port buffers
+# port buffers
 # ----------------------------------------------------------------------------
 
 # Every input that switches enters through one buffer at its pin. Inputs
@@ -42,8 +42,38 @@ foreach bterm [$block getBTerms] {
     -location [list $x $y] -buffer_name port_buffer_$port_buffers
   incr port_buffers
 }
+
+# An output whose driver also feeds logic inside gets a buffer at its pin,
+# so that the port sees one cell only.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    continue
+  }
+  set inner [odb::dbNet_create $block port_buffer_${port_buffers}_in]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set box [$bterm getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] port_buffer_$port_buffers]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
+  incr port_buffers
+}
 detailed_placement
-puts "cts: $port_buffers input port buffers"
+puts "cts: $port_buffers port buffers"
 
 # ----------------------------------------------------------------------------
 # memory clock pins off the tree
@@ -213,7 +243,7 @@ proc write_register_arrival {inst clock_pins} {
 }
 
 # The feed costs a ps for each ps of delay buffers that it needs, and
-# 0.3 ps for each um of wire from its driver to the memory. The margin is
+# 0.5 ps for each um of wire from its driver to the memory. The margin is
 # the delay expected from the feed's driver to the memory pin.
 proc choose_feed {iterm target margin nets} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -231,7 +261,7 @@ proc choose_feed {iterm target margin nets} {
     }
     lassign [pin_location $driver] dx dy
     set distance [expr {double(abs($dx - $px) + abs($dy - $py)) / $dbu}]
-    set cost [expr {$early + 0.3 * $distance}]
+    set cost [expr {$early + 0.5 * $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $net
@@ -278,8 +308,10 @@ foreach entry $memory_clock_pins {
 }
 detailed_placement
 
-# A memory more than 10 ps late moves to an earlier feed, and one more than
-# 10 ps early gets a delay buffer ahead of its own buffer.
+# A memory more than 10 ps late moves one level up its branch, to the net
+# that drives its feed's buffer, and one more than 10 ps early gets a delay
+# buffer ahead of its own buffer. Moving up the branch keeps the feed near
+# the memory, where a jump to any earlier net can bring a long wire.
 set delay_index 0
 for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
@@ -291,9 +323,12 @@ for {set round 0} {$round < 12} {incr round} {
     set input [$buffer findITerm A]
     set feed_driver [[$input getNet] getFirstOutput]
     set delayed [expr {$feed_driver ne "NULL" && [string match memory_delay* [[$feed_driver getInst] getName]]}]
-    if {$gap < -10.0 && !$delayed} {
-      set margin [expr {$margin - $gap}]
-      move_input $input [choose_feed $iterm $target $margin $nets]
+    set parent ""
+    if {$feed_driver ne "NULL" && !$delayed} {
+      set parent [[[$feed_driver getInst] findITerm A] getNet]
+    }
+    if {$gap < -10.0 && $parent ne "" && $parent ne "NULL" && [lsearch -exact $nets $parent] >= 0} {
+      move_input $input $parent
       incr changed
     } elseif {$gap > 10.0} {
       set net [$input getNet]

@@ -238,6 +238,12 @@ $(TOP_DIR)/place.hash: $(TOP_DIR)/scan.odb FORCE
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.hash
 	$(TOP_PLACE_ENV) $(OPENROAD_RUN) -log $(TOP_DIR)/place.log $(FLOW_DIR)/place.tcl
 
+# Nets that cross each bank SRAM, for the floorplan's east-west band.
+.PHONY: top-sram-crossings
+STAGE ?= place
+top-sram-crossings: $(TOP_DIR)/$(STAGE).odb
+	$(TOP_PLACE_ENV) STAGE=$(STAGE) $(OPENROAD_RUN) scripts/sram_crossings.tcl
+
 # Layout picture of the placed top, drawn without a display.
 $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb $(FLOW_DIR)/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(TOP_PLACE_ENV) $(OPENROAD_RUN) \

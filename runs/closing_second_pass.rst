@@ -118,3 +118,103 @@ west, with about 900 tracks after the grid and the routing reserve. The
 free strip height of 41 um was split in a band of 11 um under the SRAMs and
 one of 30 um over them, so the crossbar's wires to the outer banks had no
 room around the inner SRAMs.
+
+Partition route and sign-off (run P9)
+-------------------------------------
+
+The router ran on 10 threads for 87 minutes and was stopped after its
+eighth iteration, as in P8.
+
+==========  ===========  ==========
+Iteration   Violations   Minutes
+==========  ===========  ==========
+0           5,264        10
+1           1,030        13
+2           1,044        11
+3           368          10
+4           248          7
+5           103          7
+6           97           8
+7           25           9
+==========  ===========  ==========
+
+The ECO stage extracted the routed database and passed it on without
+repair (setup +19.1 ps, hold +9.2 ps). The full ``signoff run`` ended as
+follows.
+
+::
+
+   SIGNOFF FAIL qrr_chan (not signed off): 21 passed; failed: slack, clocks,
+   electrical, record; open: routing, ir, lvs
+
+The checks slack, clocks and record failed only because their pending rows
+(shift-mode hold, gated clock slew, no record) no longer had anything under
+them, and electrical also for one port. Those rows were removed and the
+record file ``runs/signoff.csv`` was written by the same run
+(``--record``). Setup is +19.1 ps (func, SS), hold +9.2 ps (func, FF) and
++8.8 ps (shift, FF). The 25 router markers, with 3 shorts, sit within 13 um
+of each other next to the FIFO's entry clock gates, close to the link pins,
+where the port buffers were added. The IR drop is unchanged at 1.17%, since
+the grid was not changed. The one electrical miss is ``scan_out[2]``, whose
+flop drives logic as well as the port.
+
+Top floorplan and tree (run T10)
+--------------------------------
+
+Run T10 places the bank SRAMs against the north edge of the core, with
+2.16 um to the edge, so that the 41 um of free strip height lies in one
+band between the SRAMs and the partitions. Placement timing improved from
+-73.8 ps to -31.8 ps. The crossing count of ``make top-sram-crossings``
+fell less than hoped, since the bank pipelines still sit in the pair
+channels at SRAM height, but the wires now have the band below the SRAMs
+to go round them.
+
+=======  ==============  ==============
+SRAM     nets over, T9   nets over, T10
+=======  ==============  ==============
+bank 1   294             286
+bank 2   890             577
+bank 3   1,485           1,084
+bank 4   1,503           1,076
+bank 5   761             607
+bank 6   308             277
+=======  ==============  ==============
+
+The first T10 tree stopped in the memory clock rule with a Tcl error, when
+a late memory was moved onto the clock port's net, which has no driving
+instance. The rule was fixed, and since the partition had taken the other
+branch, the partition's tree stamp was renewed without a rebuild.
+
+In the second T10 tree the rule did not converge for two banks. Moving a
+late memory to an earlier feed also lengthens its wire, and bank 7 ended on
+a feed far from it, 151 ps after its write registers, and bank 3 68 ps
+after them.
+
+::
+
+   cts: g_bank\[3\].u_bank.u_sram.u_ram/clk at 413.5 ps, registers at 345.1 ps
+   cts: g_bank\[7\].u_bank.u_sram.u_ram/clk at 495.2 ps, registers at 344.1 ps
+   trunk: top registers 544.1 ps, partition registers 540.0 ps (240.5 inside)
+
+Hold repair then inserted 9,985 buffers and met hold with its 15 ps margin.
+The trunk needed three delay buffers to balance at 540 to 544 ps mean.
+
+::
+
+   core_clk             setup       -51.7       -393.2         24
+   core_clk             hold         10.9          0.0          0
+   rdo_neighbour_clk    hold         11.9          0.0          0
+
+   placed cells              64455
+
+Readout neighbour at each corner
+--------------------------------
+
+The virtual clock ``rdo_neighbour_clk`` kept 590 ps of latency at every
+corner in T7, where the readout missed hold by 180 ps at FF. Its latency is
+now scaled from SS by the ratio of the top's own mean register arrival at
+each corner on the tree of T9 (338.3 ps at FF, 398.2 ps at TT and 506.4 ps
+at SS), which gives 395 ps at FF and 466 ps at TT. The SDC takes the corner
+from the sign-off session, or from the project's single-corner sessions,
+and uses the FF figure in sessions that load both corners. Readout hold
+was +13.5 ps after the T9 tree and +11.9 ps after the T10 tree.

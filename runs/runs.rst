@@ -41,13 +41,24 @@ T7     top     trunk repeaters,   tree,         -108.2 ps   +229.2 ps   -684.5 p
                Icarus-clean RTL   repaired
 T8     top     memory clocks by   global route  n/r         n/r         n/r           n/r       not      n/r   71,770  9,984
                clock gate         stopped                                                       cleared
+P9     chan    port buffers,      routed,       +19.1 ps    +325.5 ps   0             +8.8 ps   0        25    14,655  2,192
+               memory clock       signed-off
+               buffers, shift     run
+               hold
+T9     top     memory clock       global route  -77.6 ps    +240.8 ps   -434.9 ps     -41.2 ps  not      n/r   65,069  9,517
+               buffers, SLVT      stopped                                                       cleared
+               trunk
+T10    top     SRAMs against the  tree,         -51.7 ps    +265.8 ps   -393.2 ps     +10.9 ps  n/r      n/r   64,455  9,345
+               north edge         repaired
 =====  ======  =================  ============  ==========  ==========  ============  ========  =======  ====  ======  =========
 
 From P5 on, the hold column is the worst of SS and FF, with the tree built.
 The DRC column of P7 is the router's own count after its eighth iteration,
 and that of P8 the sign-off run's router markers. P8's slack is from the
 sign-off run, with extracted parasitics (``signoff_chan_first.rst``).
-The runs after placement are described in ``closing_first_pass.rst``.
+The runs after placement are described in ``closing_first_pass.rst`` and,
+from P9 and T9 on, in ``closing_second_pass.rst``. P9's slack is from its
+sign-off run, and its hold column the worse of both modes.
 
 n/r means not run or not read. The RX column gives the worst of the link
 clocks. The records of the runs that decided something are

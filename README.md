@@ -10,7 +10,7 @@ partition `qrr_chan`, placed four times, and the top `qrr_top` with eight
 bin banks, batch control, the normalizer and the readout. It holds 32 SRAM
 macros.
 
-![Routed partition, qrr_chan, run P8](runs/qrr_chan_route.png)
+![Routed partition, qrr_chan, run P9](runs/qrr_chan_route.png)
 
 The specification is `doc/plan.rst`, the ports and their behaviour are in
 `doc/interface.rst`, and the design review table is `doc/design_review.rst`.
@@ -18,15 +18,16 @@ The specification is `doc/plan.rst`, the ports and their behaviour are in
 ## Status
 
 The design is **not signed off**. The partition is routed and has a GDS and
-a full sign-off run on record (run P8, `runs/signoff_chan_first.rst`), which
-ends SIGNOFF FAIL with 21 checks passed and 7 failed. The top has its clock
-tree, which misses hold at the bank SRAMs, and its global route was stopped
-with overflow (run T8), so it has no routed database, GDS or sign-off run
-yet. The RTL is frozen at commit 2f1fa1e (`runs/rtl_freeze.rst`).
+a full sign-off run on record (run P9, `runs/closing_second_pass.rst`),
+which ends with 21 checks passed. Its remaining misses are the router's 25
+markers (3 shorts, so LVS fails too), its IR drop and one output port
+without a buffer. The top has a new floorplan with the bank SRAMs against
+the north edge and a new clock tree (run T10), and is in global routing;
+it has no routed database, GDS or sign-off run yet. The RTL is frozen at
+commit 2f1fa1e (`runs/rtl_freeze.rst`).
 
-The partition's figures come from `signoff run` on run P8, made by the
-scripts of commit 797a075 with the tree of run P5 (`runs/closing_first_pass.rst`
-says how that tree's script differs). The top's figures come from run T7 of
+The partition's figures come from `signoff run` on run P9, built by the
+scripts of commit 2733588. The top's figures come from run T10 of
 `runs/runs.rst`, on placement parasitics after the tree. The SRAM views are
 typical-only, so every figure that rests on them is an estimate.
 
@@ -35,18 +36,18 @@ The targets against the measured results are given below.
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | Sustained rate, four links | at least 2.0 updates per cycle | 2.025 (bench `workload`, no overflow) | met |
-| `core_clk` setup, partition | 1.0 GHz | +1.1 ps at SS, routed and extracted (P8) | met |
-| `core_clk` setup, top | 1.0 GHz | -108.2 ps after the tree (T7) | open |
-| RX clocks setup | 500 MHz, link window 320 ps | partition met in sign-off (P8), top +229.2 ps (T7) | partition met |
-| Hold, SS and FF | 8 ps uncertainty | partition func +3.3 ps at FF, shift -53 ps at SS on 6 endpoints (P8); top -170.2 ps at the bank SRAMs, -180.3 ps at the readout (T7) | open |
-| `core_clk` insertion and skew | 590 ps pin, 350 ps port, 100 ps skew | partition 200 to 328 ps inside (P6 view); top registers 559 ps mean, partitions 565 ps mean (T7) | open |
-| RX insertion, skew, lane spread | 200 ps, 80 ps, 60 ps | 153 to 204 ps inside the partition (P6 view); the flat checks need the top's netlist | open |
-| SLVT share | at most 32% | partition 1.9%, top 5.3% | met |
-| Utilization | partition 54%, top 52% | partition 57.3% routed (P8), top 51.6% placed | open |
+| `core_clk` setup, partition | 1.0 GHz | +19.1 ps at SS, routed and extracted (P9) | met |
+| `core_clk` setup, top | 1.0 GHz | -51.7 ps after the tree (T10) | open |
+| RX clocks setup | 500 MHz, link window 320 ps | partition met in sign-off (P9), top +265.8 ps (T10) | partition met |
+| Hold, SS and FF | 8 ps uncertainty | partition func +9.2 ps, shift +8.8 ps at FF (P9); top +10.9 ps, readout +11.9 ps (T10) | partition met |
+| `core_clk` insertion and skew | 590 ps pin, 350 ps port, 100 ps skew | partition 259 ps mean, 135 ps skew (P9); partition ports at about 300 ps from the top's pin (T10) | open |
+| RX insertion, skew, lane spread | 200 ps, 80 ps, 60 ps | 188 ps mean inside the partition (P9); the flat checks need the top's netlist | open |
+| SLVT share | at most 32% | partition 2.1% (P9), top 5.8% (T10) | met |
+| Utilization | partition 54%, top 52% | partition 55.7% routed (P9), top 51.6% placed | open |
 | Channels between partitions | at most 12 um | 10.8 um | met |
 | Outline | about 2.5:1 | 554.0 x 222.2 um (2.49:1) | met |
-| Static IR drop | 1% partition, 2% top, 3% in sum | partition 1.17% at the workload (P8); top 9.1% on its placed database with default activity (`ir-top`) | open |
-| Cells | about 98,000 | 4 x 16,326 + 71,770 = 137,074 after the trees and hold repair | open |
+| Static IR drop | 1% partition, 2% top, 3% in sum | partition 1.17% at the workload (P9); top 9.1% on its placed database with default activity (`ir-top`) | open |
+| Cells | about 98,000 | 4 x 14,655 + 64,455 = 123,075 after the trees and hold repair | open |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | met |
 
 Every miss stands in `signoff/pending` with its figure.
@@ -58,17 +59,19 @@ coverage, also on the partition's final netlist in `gatesim`), the
 constraints of both levels in both modes, the clock-domain crossing schemes,
 the four-state Icarus run (`make xcheck`), the scan shift simulation on the
 partition's final netlist (all four chains), and the partition's flow to GDS
-with DRC, equivalence, structure, power and gate-level simulation passing in
-sign-off. The mutation check passes at both levels (partition 93% and 100%
-of control mutants, top 90% and 90%).
+with setup and hold in both modes at both corners, clocks, DRC, equivalence,
+structure, power and gate-level simulation passing in sign-off. The mutation
+check passes at both levels (partition 93% and 100% of control mutants, top
+90% and 90%).
 
-What is open: at the partition, hold in shift mode, scan-enable slew, port
-buffers, one gated clock branch's slew, the 13 markers that the stopped
-router left, and the IR drop. At the top, the clock tree (the bank SRAMs'
-clocks, the long latency of the tree and trunk, the readout's hold against
-the neighbour's clock at FF), global and detailed routing, the GDS, views
-and its sign-off run. The detailed router takes over an hour for the
-partition on 10 threads, so each routing pass is slow.
+What is open: at the partition, the router's markers next to the FIFO's
+entry clock gates, the IR drop, a buffer on `scan_out[2]`, and the spread
+of its clock tree (135 ps). At the top, the bank SRAM clock rule, which
+left two banks 68 and 151 ps late in T10, where hold repair added 9,985
+buffers against 515 in T9, setup at the input buffers' clock gates and the scan outputs, global and
+detailed routing, the GDS, views and its sign-off run. The detailed router
+takes about 90 minutes for the partition on 10 threads, so each routing
+pass is slow.
 
 Deviations from the requirements, both derived in the specification: the
 bank's bypass add is 46 bits, not 47, by the word-growth rule; the RX FIFO is
