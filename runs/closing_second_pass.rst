@@ -207,6 +207,26 @@ The trunk needed three delay buffers to balance at 540 to 544 ps mean.
 
    placed cells              64455
 
+Top global route (run T10)
+--------------------------
+
+Global routing of T10 ran its 60 extra iterations in about two hours, on a
+machine shared with the partition's route, and still had overflow. The
+router then took the non-default rule off one clock net and began another
+60 iterations, and the run was stopped. Its congestion report was not
+written.
+
+::
+
+   [INFO GRT-0102] Start extra iteration 59/60
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_g_bank\[7\].u_bank.arrive_clk
+   [INFO GRT-0102] Start extra iteration 1/60
+
+So moving the SRAMs north did not free enough of the east-west band by
+itself. The pipelines still sit beside the SRAMs, and about 1,080 nets
+still cross each inner SRAM within its height. The tree's 1,907 clock nets
+also carry the tree builder's non-default rule of double spacing.
+
 Readout neighbour at each corner
 --------------------------------
 
@@ -218,3 +238,57 @@ at SS), which gives 395 ps at FF and 466 ps at TT. The SDC takes the corner
 from the sign-off session, or from the project's single-corner sessions,
 and uses the FF figure in sessions that load both corners. Readout hold
 was +13.5 ps after the T9 tree and +11.9 ps after the T10 tree.
+
+Partition with output buffers (run P10)
+---------------------------------------
+
+Run P10 rebuilt the partition from its tree with the script of commit
+79d913a, whose memory clock rule moves a late memory up its branch and
+whose port step also buffers an output that feeds logic. The tree stage
+added 29 port buffers (two of them outputs). The map SRAMs came out about
+40 ps after their write registers (262 and 258 ps against 219 ps), later
+than in P9, and hold repair covered them. The router reached zero
+violations in its final pass, 64 minutes on 10 threads.
+
+==========  ===========  ==========
+Iteration   Violations   Minutes
+==========  ===========  ==========
+0           5,294        10
+1           1,019        13
+2           962          9
+3           297          8
+4           213          6
+5           64           4
+6           2            5
+7           2            2
+final       0            8
+==========  ===========  ==========
+
+The full ``signoff run`` (with ``--record``) ended as follows.
+
+::
+
+   SIGNOFF FAIL qrr_chan (not signed off): 23 passed; failed: routing, lvs,
+   electrical; open: ir
+
+Routing, LVS and electrical failed only on their pending rows, which no
+longer had anything under them, and those rows were removed. The figures
+are setup +17.6 ps (func, SS), hold +6.3 ps (func, FF) and +5.1 ps (shift,
+FF), clock latency 258 ps mean with 137 ps of skew, 14,764 cells,
+2,199.3 um2 and 38.9 mW. The IR drop stays at 1.17% against the 1% share.
+
+What follows
+------------
+
+* The memory clock rule now moves a late memory up its own branch, one
+  level a round, instead of to any earlier net. The top's tree is rebuilt
+  with it before the next global route.
+* The top's floorplan is changed again before the next global route: the
+  bank pipelines are kept in the band below the SRAMs rather than beside
+  them, so that the east-west wires need not cross an SRAM, and the tree's
+  leaf nets are built without the double-spacing rule.
+* The partition's grid gets denser M5 straps over the register files for
+  its IR share.
+* The top is routed, streamed and signed off with the same stages, and the
+  flat timing, clock insertion, RX and per-lane checks are run on its
+  netlist.

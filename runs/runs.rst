@@ -50,6 +50,9 @@ T9     top     memory clock       global route  -77.6 ps    +240.8 ps   -434.9 p
                trunk
 T10    top     SRAMs against the  tree,         -51.7 ps    +265.8 ps   -393.2 ps     +10.9 ps  n/r      n/r   64,455  9,345
                north edge         repaired
+P10    chan    output buffers,    routed,       +17.6 ps    +328.4 ps   0             +5.1 ps   0        0     14,764  2,199
+               memory rule by     signed-off
+               branch             run
 =====  ======  =================  ============  ==========  ==========  ============  ========  =======  ====  ======  =========
 
 From P5 on, the hold column is the worst of SS and FF, with the tree built.
@@ -57,8 +60,8 @@ The DRC column of P7 is the router's own count after its eighth iteration,
 and that of P8 the sign-off run's router markers. P8's slack is from the
 sign-off run, with extracted parasitics (``signoff_chan_first.rst``).
 The runs after placement are described in ``closing_first_pass.rst`` and,
-from P9 and T9 on, in ``closing_second_pass.rst``. P9's slack is from its
-sign-off run, and its hold column the worse of both modes.
+from P9 and T9 on, in ``closing_second_pass.rst``. The slack of P9 and P10
+is from their sign-off runs, and their hold column the worse of both modes.
 
 n/r means not run or not read. The RX column gives the worst of the link
 clocks. The records of the runs that decided something are

@@ -10,24 +10,25 @@ partition `qrr_chan`, placed four times, and the top `qrr_top` with eight
 bin banks, batch control, the normalizer and the readout. It holds 32 SRAM
 macros.
 
-![Routed partition, qrr_chan, run P9](runs/qrr_chan_route.png)
+![Routed partition, qrr_chan, run P10](runs/qrr_chan_route.png)
 
 The specification is `doc/plan.rst`, the ports and their behaviour are in
 `doc/interface.rst`, and the design review table is `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. The partition is routed and has a GDS and
-a full sign-off run on record (run P9, `runs/closing_second_pass.rst`),
-which ends with 21 checks passed. Its remaining misses are the router's 25
-markers (3 shorts, so LVS fails too), its IR drop and one output port
-without a buffer. The top has a new floorplan with the bank SRAMs against
-the north edge and a new clock tree (run T10), and is in global routing;
-it has no routed database, GDS or sign-off run yet. The RTL is frozen at
-commit 2f1fa1e (`runs/rtl_freeze.rst`).
+The design is **not signed off**. The partition is routed with no router
+marker and has a GDS and a full sign-off run on record (run P10,
+`runs/closing_second_pass.rst`). That run ends SIGNOFF OPEN, with every
+check passed except its static IR drop, 1.17% against the partition's 1%
+share. The top has a new floorplan with the bank SRAMs against the north
+edge and a new clock tree (run T10), but its global route still had overflow
+after 60 extra iterations and was stopped, so it has no routed database, GDS
+or sign-off run yet. The RTL is frozen at commit 2f1fa1e
+(`runs/rtl_freeze.rst`).
 
-The partition's figures come from `signoff run` on run P9, built by the
-scripts of commit 2733588. The top's figures come from run T10 of
+The partition's figures come from `signoff run` on run P10, built by the
+scripts of commit 79d913a. The top's figures come from run T10 of
 `runs/runs.rst`, on placement parasitics after the tree. The SRAM views are
 typical-only, so every figure that rests on them is an estimate.
 
@@ -36,41 +37,40 @@ The targets against the measured results are given below.
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | Sustained rate, four links | at least 2.0 updates per cycle | 2.025 (bench `workload`, no overflow) | met |
-| `core_clk` setup, partition | 1.0 GHz | +19.1 ps at SS, routed and extracted (P9) | met |
+| `core_clk` setup, partition | 1.0 GHz | +17.6 ps at SS, routed and extracted (P10) | met |
 | `core_clk` setup, top | 1.0 GHz | -51.7 ps after the tree (T10) | open |
-| RX clocks setup | 500 MHz, link window 320 ps | partition met in sign-off (P9), top +265.8 ps (T10) | partition met |
-| Hold, SS and FF | 8 ps uncertainty | partition func +9.2 ps, shift +8.8 ps at FF (P9); top +10.9 ps, readout +11.9 ps (T10) | partition met |
-| `core_clk` insertion and skew | 590 ps pin, 350 ps port, 100 ps skew | partition 259 ps mean, 135 ps skew (P9); partition ports at about 300 ps from the top's pin (T10) | open |
-| RX insertion, skew, lane spread | 200 ps, 80 ps, 60 ps | 188 ps mean inside the partition (P9); the flat checks need the top's netlist | open |
-| SLVT share | at most 32% | partition 2.1% (P9), top 5.8% (T10) | met |
-| Utilization | partition 54%, top 52% | partition 55.7% routed (P9), top 51.6% placed | open |
+| RX clocks setup | 500 MHz, link window 320 ps | partition met in sign-off (P10), top +265.8 ps (T10) | partition met |
+| Hold, SS and FF | 8 ps uncertainty | partition func +6.3 ps, shift +5.1 ps at FF (P10); top +10.9 ps, readout +11.9 ps (T10) | partition met |
+| `core_clk` insertion and skew | 590 ps pin, 350 ps port, 100 ps skew | partition 258 ps mean, 137 ps skew (P10); partition ports at about 300 ps from the top's pin (T10) | open |
+| RX insertion, skew, lane spread | 200 ps, 80 ps, 60 ps | 189 ps mean inside the partition (P10); the flat checks need the top's netlist | open |
+| SLVT share | at most 32% | partition 2.1% (P10), top 5.8% (T10) | met |
+| Utilization | partition 54%, top 52% | partition 55.8% routed (P10), top 51.6% placed | open |
 | Channels between partitions | at most 12 um | 10.8 um | met |
 | Outline | about 2.5:1 | 554.0 x 222.2 um (2.49:1) | met |
-| Static IR drop | 1% partition, 2% top, 3% in sum | partition 1.17% at the workload (P9); top 9.1% on its placed database with default activity (`ir-top`) | open |
-| Cells | about 98,000 | 4 x 14,655 + 64,455 = 123,075 after the trees and hold repair | open |
+| Static IR drop | 1% partition, 2% top, 3% in sum | partition 1.17% at the workload (P10); top 9.7% on its placed database with default activity (`ir-top`, T10) | open |
+| Cells | about 98,000 | 4 x 14,764 + 64,455 = 123,511 after the trees and hold repair | open |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | met |
 
 Every miss stands in `signoff/pending` with its figure.
 
 What is closed: the specification and review table, the reference model, the
 two Murphi models (`make model`), the RTL of both levels (frozen), the
-self-checking testbench (eight runs, all passing, 100% line and branch
-coverage, also on the partition's final netlist in `gatesim`), the
-constraints of both levels in both modes, the clock-domain crossing schemes,
-the four-state Icarus run (`make xcheck`), the scan shift simulation on the
-partition's final netlist (all four chains), and the partition's flow to GDS
-with setup and hold in both modes at both corners, clocks, DRC, equivalence,
-structure, power and gate-level simulation passing in sign-off. The mutation
-check passes at both levels (partition 93% and 100% of control mutants, top
-90% and 90%).
+self-checking testbench (eight runs, all passing, 100% line and branch coverage,
+also on the partition's final netlist in `gatesim`), the constraints of both
+levels in both modes, the clock-domain crossing schemes, the four-state
+Icarus run (`make xcheck`), the scan shift simulation on the partition's
+final netlist (all four chains), and the partition's flow to GDS with setup
+and hold in both modes at both corners, clocks, electrical, routing, DRC,
+LVS, equivalence, structure, power and gate-level simulation passing in
+sign-off. The mutation check passes at both levels (partition 93% and 100%
+of control mutants, top 90% and 90%).
 
-What is open: at the partition, the router's markers next to the FIFO's
-entry clock gates, the IR drop, a buffer on `scan_out[2]`, and the spread
-of its clock tree (135 ps). At the top, the bank SRAM clock rule, which
+What is open: at the partition, the IR drop and the spread of its clock
+tree (137 ps). At the top, the bank SRAM clock rule, which
 left two banks 68 and 151 ps late in T10, where hold repair added 9,985
 buffers against 515 in T9, setup at the input buffers' clock gates and the scan outputs, global and
 detailed routing, the GDS, views and its sign-off run. The detailed router
-takes about 90 minutes for the partition on 10 threads, so each routing
+takes about 65 to 90 minutes for the partition on 10 threads, so each routing
 pass is slow.
 
 Deviations from the requirements, both derived in the specification: the
