@@ -794,14 +794,16 @@ The pin sides of the partition are given below.
 =====  ==================================================================
 Edge   Pins
 =====  ==================================================================
-south  ``rx_clk``, ``rx_data[19:0]``, ``rx_frame``, ``rx_rst_n``
-north  ``core_clk``, ``core_rst_n``, ``upd_*``, ``status_*``, ``scan_*``
+south  ``rx_clk``, ``rx_data[19:0]``, ``rx_frame``
+north  ``core_clk``, ``core_rst_n``, ``rx_rst_n``, ``upd_*``, ``status_*``,
+       ``scan_*``
 =====  ==================================================================
 
-The link pin order, from west to east, is ``rx_rst_n``, ``rx_data[0]`` to
-``rx_data[9]``, ``rx_clk``, ``rx_frame`` and ``rx_data[10]`` to
-``rx_data[19]``. The top's link pins of link N follow the same order
-directly south of partition N's pins.
+The link pin order, from west to east, is ``rx_data[0]`` to ``rx_data[9]``,
+``rx_clk``, ``rx_data[10]`` to ``rx_data[19]`` and ``rx_frame``. The top's
+link pins of link N follow the same order directly south of partition N's
+pins. The link reset is not timed against the lanes, so it enters with the
+core reset in the middle of the north edge.
 
 The ASAP7 fakeram and register file pins are M4 shapes on the macro's west
 edge, and rotated copies have no pin access. Macros therefore keep R0
@@ -829,10 +831,19 @@ The pin sides of the top are given below.
 =====  ==================================================================
 Edge   Pins
 =====  ==================================================================
-south  ``rxN_clk``, ``rxN_data[19:0]``, ``rxN_frame``, ``rxN_rst_n``, below
-       partition N
-north  ``core_clk``, ``core_rst_n``, ``rdo_*``, ``status_*``, ``scan_*``
+south  ``rxN_clk``, ``rxN_data[19:0]``, ``rxN_frame``, below partition N;
+       ``rxN_rst_n`` in the channel west of partition N
+north  ``core_clk``, ``core_rst_n``, ``rdo_*``, ``status_*``, ``scan_en``
+       and the top's own chains ``scan_in[19:16]`` and ``scan_out[19:16]``
+       at the center; ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]`` above
+       partition N's scan pins, or beside the center row where it lies in
+       the way
 =====  ==================================================================
+
+The wire of each link reset runs north through the channel to the
+partition's pin. A partition's scan outputs reach the north edge straight
+above the partition. From the center row, ``scan_out[12]`` missed its
+500 ps output budget by 52 ps in run T10, with 143 ps in its last wire.
 
 Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9
 carry only the top's supply mesh.

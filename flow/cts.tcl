@@ -119,10 +119,18 @@ foreach inst [$block getInsts] {
 # the platform's default clock wire.
 set_wire_rc -clock -layer M5
 
+# The top's clock nets take no spacing rule. With the rule on 326 of its
+# nets, the global router dropped it one net at a time and began its
+# congestion iterations again after each.
+set tree_options {}
+if {[info exists ::env(CTS_APPLY_NDR)]} {
+  lappend tree_options -apply_ndr $::env(CTS_APPLY_NDR)
+}
+
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
-  -balance_levels -repair_clock_nets
+  -repair_clock_nets {*}$tree_options
 
 # ----------------------------------------------------------------------------
 # memory clock pins onto the register tree
@@ -243,29 +251,55 @@ proc write_register_arrival {inst clock_pins} {
 }
 
 # The feed costs a ps for each ps of delay buffers that it needs, and
-# 0.5 ps for each um of wire from its driver to the memory. The margin is
-# the delay expected from the feed's driver to the memory pin.
+# 0.5 ps for each um of wire to the memory. The margin is the delay
+# expected from there to the memory pin. The top judges a feed at its pin
+# nearest to the memory, since a branch can be tapped wherever its wire
+# passes. Judged at the driver, its banks far from a mid-level driver came
+# out up to 166 ps late (run T11). The partition keeps the driver.
+set ::feed_at_nearest [expr {[info exists ::env(MEMORY_FEED_AT)] && $::env(MEMORY_FEED_AT) eq "nearest"}]
+
+proc nearest_pin {net x y} {
+  set best ""
+  set best_distance 1e18
+  foreach pin [$net getITerms] {
+    lassign [pin_location $pin] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $pin
+    }
+  }
+  return [list $best $best_distance]
+}
+
 proc choose_feed {iterm target margin nets} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [pin_location $iterm] px py
-  set best [lindex $nets 0]
+  set best ""
   set best_cost 1e18
   foreach net $nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {[$net getFirstOutput] eq "NULL"} {
       continue
     }
-    set early [expr {$target - $margin - [arrival $driver]}]
+    if {$::feed_at_nearest} {
+      lassign [nearest_pin $net $px $py] pin distance
+    } else {
+      set pin [$net getFirstOutput]
+      lassign [pin_location $pin] dx dy
+      set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+    }
+    set early [expr {$target - $margin - [arrival $pin]}]
     if {$early < 0} {
       continue
     }
-    lassign [pin_location $driver] dx dy
-    set distance [expr {double(abs($dx - $px) + abs($dy - $py)) / $dbu}]
-    set cost [expr {$early + 0.5 * $distance}]
+    set cost [expr {$early + 0.5 * $distance / $dbu}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $net
     }
+  }
+  if {$best eq ""} {
+    set best [lindex $nets 0]
   }
   return $best
 }
@@ -308,10 +342,10 @@ foreach entry $memory_clock_pins {
 }
 detailed_placement
 
-# A memory more than 10 ps late moves one level up its branch, to the net
-# that drives its feed's buffer, and one more than 10 ps early gets a delay
-# buffer ahead of its own buffer. Moving up the branch keeps the feed near
-# the memory, where a jump to any earlier net can bring a long wire.
+# A memory more than 10 ps late takes a new feed, and one more than 10 ps
+# early gets a delay buffer ahead of its own buffer. At the top the new
+# feed is chosen again with the margin widened by the miss. The partition
+# moves one level up the branch, to the net that drives its feed's buffer.
 set delay_index 0
 for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
@@ -327,7 +361,14 @@ for {set round 0} {$round < 12} {incr round} {
     if {$feed_driver ne "NULL" && !$delayed} {
       set parent [[[$feed_driver getInst] findITerm A] getNet]
     }
-    if {$gap < -10.0 && $parent ne "" && $parent ne "NULL" && [lsearch -exact $nets $parent] >= 0} {
+    if {$gap < -10.0 && $::feed_at_nearest && !$delayed} {
+      set margin [expr {$margin - $gap}]
+      set feed_net [choose_feed $iterm $target $margin $nets]
+      if {$feed_net ne [$input getNet]} {
+        move_input $input $feed_net
+        incr changed
+      }
+    } elseif {$gap < -10.0 && !$::feed_at_nearest && $parent ne "" && $parent ne "NULL" && [lsearch -exact $nets $parent] >= 0} {
       move_input $input $parent
       incr changed
     } elseif {$gap > 10.0} {

@@ -58,7 +58,7 @@ TOP_PLACE_ENV = $(TOP_ENV) \
            BLOCK_LIBS_SS=$(CHAN_DIR)/views/place/qrr_chan_ss.lib \
            BLOCK_LIBS_FF=$(CHAN_DIR)/views/place/qrr_chan_ff.lib
 
-TOP_GRT_ENV = $(TOP_ENV) \
+TOP_GRT_ENV = $(TOP_ENV) CTS_APPLY_NDR=none GRT_UPPER_ADJUSTMENT=0.15 MEMORY_FEED_AT=nearest \
            BLOCK_LIBS_SS=$(CHAN_DIR)/views/grt/qrr_chan_ss.lib \
            BLOCK_LIBS_FF=$(CHAN_DIR)/views/grt/qrr_chan_ff.lib
 

@@ -23,6 +23,13 @@ set max_layer $::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3-$max_layer $::env(GRT_ADJUSTMENT)
 
+# At the top, M6 and M7 carry long straight wires over the SRAMs and the
+# partitions, with no pin access, so they keep fewer tracks in reserve.
+# M6 alone crosses an SRAM east to west.
+if {[info exists ::env(GRT_UPPER_ADJUSTMENT)]} {
+  set_global_routing_layer_adjustment M6-$max_layer $::env(GRT_UPPER_ADJUSTMENT)
+}
+
 global_route -congestion_iterations 60 -congestion_report_file $out_dir/grt_congestion.rpt \
   -critical_nets_percentage 10 -verbose
 

@@ -131,8 +131,12 @@ close $report
 # pins
 # ============================================================================
 
-# Each link pin sits straight under the partition pin that it feeds, and
-# the link reset two pitches east of the lanes.
+# Each link pin sits straight under the partition pin that it feeds.
+proc iterm_x {iterm} {
+  set box [$iterm getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
 set link_pins {}
 foreach partition $partitions {
   set link [string index $partition end]
@@ -143,32 +147,66 @@ foreach partition $partitions {
       continue
     }
     set port [string map [list rx_ rx${link}_] $pin]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    place_pin_row [list $port] 0 $x 0
+    place_pin_row [list $port] 0 [iterm_x $iterm] 0
     lappend link_pins $port
-    if {$pin eq "rx_data\[19\]"} {
-      set reset_x [expr {$x + 2 * 0.96}]
-    }
   }
-  place_pin_row [list rx${link}_rst_n] 0 $reset_x 0
-  lappend link_pins rx${link}_rst_n
 }
 
-# The readout and the core clock at the north edge centre, status and scan
-# beside them.
+# The partition takes its link reset on its north edge, so the top's reset
+# pin sits in the channel west of the partition, and its wire runs north
+# beside the partition. Under the lanes it had to cross the partition.
+foreach partition $partitions {
+  set link [string index $partition end]
+  set west_x [expr {double([[[$block findInst $partition] getBBox] xMin]) / $dbu}]
+  place_pin_row [list rx${link}_rst_n] 0 [expr {$west_x - $channel / 2.0}] 0
+}
+
+# The readout and the core clock at the north edge centre, with the status
+# and the top's own scan chains beside them.
+set own_scan_in  [lsearch -all -inline -regexp [bus_bits scan_in*] {\[1[6-9]\]$}]
+set own_scan_out [lsearch -all -inline -regexp [bus_bits scan_out*] {\[1[6-9]\]$}]
+
 set readout_data [bus_bits rdo_tdata*]
 set north_pins [concat \
-  [bus_bits scan_in*] \
+  $own_scan_in \
   [bus_bits status_*] \
   [lrange $readout_data 0 31] \
   rdo_tvalid rdo_tready core_clk rdo_tlast core_rst_n \
   [lrange $readout_data 32 end] \
   scan_en \
-  [bus_bits scan_out*]]
+  $own_scan_out]
 set north_pitch 0.48
 set north_x0 [expr {$centre_x - ([llength $north_pins] - 1) * $north_pitch / 2.0}]
+set north_x1 [expr {$north_x0 + ([llength $north_pins] - 1) * $north_pitch}]
 place_pin_row $north_pins $die_height $north_x0 $north_pitch
+
+# The scan ports of each partition's chains stand on the north edge straight
+# above the partition's own scan pins, or just beside the centre row where
+# that lies in the way. In run T10, with them in the centre row, the wire
+# from the outer partitions' scan outputs took 140 ps.
+set gap [expr {4 * $north_pitch}]
+foreach partition $partitions {
+  set link [string index $partition end]
+  set inst [$block findInst $partition]
+  foreach side {in out} {
+    set ports {}
+    set xs {}
+    for {set bit 0} {$bit < 4} {incr bit} {
+      lappend ports "scan_${side}\[[expr {4 * $link + $bit}]\]"
+      lappend xs [iterm_x [$inst findITerm "scan_${side}\[$bit\]"]]
+    }
+    set first_x [expr {[tcl::mathfunc::min {*}$xs] - 1.5 * $north_pitch}]
+    set last_x  [expr {$first_x + 3 * $north_pitch}]
+    if {$last_x > $north_x0 - $gap && $first_x < $north_x1 + $gap} {
+      if {$first_x + 1.5 * $north_pitch < $centre_x} {
+        set first_x [expr {$north_x0 - $gap - 3 * $north_pitch}]
+      } else {
+        set first_x [expr {$north_x1 + $gap}]
+      }
+    }
+    place_pin_row $ports $die_height $first_x $north_pitch
+  }
+}
 
 # ============================================================================
 # link port buffers

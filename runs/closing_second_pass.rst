@@ -25,7 +25,9 @@ The changes below apply to both levels.
   than 10 ps late moves to an earlier net, and one more than 10 ps early gets
   delay buffers. The earlier rule hung the pin on the nearest leaf and left
   the bank SRAMs up to 275 ps late at FF (run T7).
-* The tree is built with ``-balance_levels``.
+* The tree was built with ``-balance_levels``. The installed tree builder
+  reports that option as obsolete (CTS-0132) and ignores it, so it changed
+  nothing in P9 or P10. It was taken out in the third pass.
 * ``repair_design`` keeps a slew margin of 15%, for the scan enable net.
 * A second session, ``shift_hold.tcl``, repairs hold from the shift-mode SDC,
   where the tester clock reaches both domains of each synchronizer.

@@ -53,14 +53,18 @@ T10    top     SRAMs against the  tree,         -51.7 ps    +265.8 ps   -393.2 p
 P10    chan    output buffers,    routed,       +17.6 ps    +328.4 ps   0             +5.1 ps   0        0     14,764  2,199
                memory rule by     signed-off
                branch             run
+T11    top     no clock spacing   global route  -35.9 ps    +336.6 ps   -348.3 ps     +9.0 ps   not      n/r   66,284  9,470
+               rule, M6 and M7    stopped                                                       cleared
+               at 15%, pins
 =====  ======  =================  ============  ==========  ==========  ============  ========  =======  ====  ======  =========
 
 From P5 on, the hold column is the worst of SS and FF, with the tree built.
 The DRC column of P7 is the router's own count after its eighth iteration,
 and that of P8 the sign-off run's router markers. P8's slack is from the
 sign-off run, with extracted parasitics (``signoff_chan_first.rst``).
-The runs after placement are described in ``closing_first_pass.rst`` and,
-from P9 and T9 on, in ``closing_second_pass.rst``. The slack of P9 and P10
+The runs after placement are described in ``closing_first_pass.rst``,
+from P9 and T9 on in ``closing_second_pass.rst``, and from T11 on in
+``closing_third_pass.rst``. The slack of P9 and P10
 is from their sign-off runs, and their hold column the worse of both modes.
 
 n/r means not run or not read. The RX column gives the worst of the link
