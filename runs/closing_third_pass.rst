@@ -97,3 +97,62 @@ iterations. A session of its own with 10 iterations left an overflow of
   against the overflow at bank 4. With them, global placement diverged at
   its first iteration (GPL-0304), also with soft blockages and with the
   strips kept 2.2 um off the SRAMs, and they were dropped.
+
+5. Run T12
+----------
+
+T12 reused T11's placement, whose stamp was unchanged, and rebuilt the
+tree with the new memory rule. All eight bank SRAMs came within 10 ps of
+their write registers except bank 2, 29 ps late.
+
+::
+
+   cts: g_bank\[2\].u_bank.u_sram.u_ram/clk at 368.3 ps, registers at 339.1 ps
+   cts: g_bank\[5\].u_bank.u_sram.u_ram/clk at 362.8 ps, registers at 353.8 ps
+   cts: 17 memory delay buffers
+
+The tree stage ended with setup at -20.4 ps (27 endpoints, -157.2 ps),
+hold +9.7 ps, 63,733 cells and 9,283.4 um2. Hold repair still added 9,324
+buffers, so most of them are not owed to the memory clocks. The fakeram
+inputs need about 50 ps of hold at every corner, which is the likelier
+cause. That was not counted pin by pin.
+
+Global routing converged after 25 congestion iterations, and the route
+after repair has no overflow on any layer.
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M6             1470146        331833           22.57%             0 /  0 /  0
+   Total         10300036       1585999           15.40%             0 /  0 /  0
+
+Timing on global-route parasitics is far from closed, so detailed routing
+was not started.
+
+================  ==========  ==========  ==========  =========
+Check             WNS         TNS         failing     cells
+================  ==========  ==========  ==========  =========
+setup, core_clk   -239.7 ps   -13,263 ps  231         72,148
+hold, core_clk    -121.0 ps   -4,282 ps   318
+readout hold      +66.1 ps    0           0
+RX setup          +336.6 ps   0           0
+================  ==========  ==========  ==========  =========
+
+The worst paths start at ``g_bank[0].u_bank.add_from_write_reg``, whose
+clock pin has 470 ps of slew and a latency of 620.8 ps, against 397 ps at
+the registers that capture. A clock leaf of bank 0 is thus driven far
+beyond its slew on routed parasitics, and the stage repairs signal nets
+only. The hold misses are scan-input paths of the same bank. The stage
+took 2 h 20 min on 4 threads, most of it in repair.
+
+6. What follows
+---------------
+
+* Repair the clock nets after global routing (``repair_clock_nets`` on
+  global-route parasitics, then the SDC again) and read the clock slew of
+  bank 0 before any other change.
+* Then route the top on 14 threads, stream its GDS and run its full
+  sign-off and the flat checks.
+* The partition's grid still needs denser M5 straps over the register
+  files for its 1% IR share, and the partition's link reset stands on its
+  north edge, which the plan now states.

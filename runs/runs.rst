@@ -56,6 +56,9 @@ P10    chan    output buffers,    routed,       +17.6 ps    +328.4 ps   0       
 T11    top     no clock spacing   global route  -35.9 ps    +336.6 ps   -348.3 ps     +9.0 ps   not      n/r   66,284  9,470
                rule, M6 and M7    stopped                                                       cleared
                at 15%, pins
+T12    top     memory feeds at    global        -239.7 ps   +336.6 ps   -13,263 ps    -121.0 ps 0        n/r   72,148  10,113
+               nearest pin        route,
+                                  repaired
 =====  ======  =================  ============  ==========  ==========  ============  ========  =======  ====  ======  =========
 
 From P5 on, the hold column is the worst of SS and FF, with the tree built.

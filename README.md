@@ -21,15 +21,19 @@ The design is **not signed off**. The partition is routed with no router
 marker and has a GDS and a full sign-off run on record (run P10,
 `runs/closing_second_pass.rst`). That run ends SIGNOFF OPEN, with every
 check passed except its static IR drop, 1.17% against the partition's 1%
-share. The top has a new floorplan with the bank SRAMs against the north
-edge and a new clock tree (run T10), but its global route still had overflow
-after 60 extra iterations and was stopped, so it has no routed database, GDS
+share. The top's clock tree now sets every bank SRAM within 29 ps of its
+write registers, and its global route converges with no overflow (run T12,
+`runs/closing_third_pass.rst`). On global-route parasitics the top still
+misses setup by 239.7 ps and hold by 121.0 ps, because one clock leaf of
+bank 0 carries 470 ps of slew, so it was not detail-routed and has no GDS
 or sign-off run yet. The RTL is frozen at commit 2f1fa1e
 (`runs/rtl_freeze.rst`).
 
 The partition's figures come from `signoff run` on run P10, built by the
-scripts of commit 79d913a. The top's figures come from run T10 of
-`runs/runs.rst`, on placement parasitics after the tree. The SRAM views are
+scripts of commit 79d913a and reproduced by those of the present commit
+(the partition's global-route database is byte for byte the same). The
+top's figures come from runs T10 to T12 of `runs/runs.rst`, on placement
+or global-route parasitics, with the scripts of commit fb486c1. The SRAM views are
 typical-only, so every figure that rests on them is an estimate.
 
 The targets against the measured results are given below.
@@ -38,17 +42,17 @@ The targets against the measured results are given below.
 |---|---|---|---|
 | Sustained rate, four links | at least 2.0 updates per cycle | 2.025 (bench `workload`, no overflow) | met |
 | `core_clk` setup, partition | 1.0 GHz | +17.6 ps at SS, routed and extracted (P10) | met |
-| `core_clk` setup, top | 1.0 GHz | -51.7 ps after the tree (T10) | open |
-| RX clocks setup | 500 MHz, link window 320 ps | partition met in sign-off (P10), top +265.8 ps (T10) | partition met |
-| Hold, SS and FF | 8 ps uncertainty | partition func +6.3 ps, shift +5.1 ps at FF (P10); top +10.9 ps, readout +11.9 ps (T10) | partition met |
+| `core_clk` setup, top | 1.0 GHz | -20.4 ps after the tree, -239.7 ps on global-route parasitics (T12) | open |
+| RX clocks setup | 500 MHz, link window 320 ps | partition met in sign-off (P10), top +336.6 ps (T12) | partition met |
+| Hold, SS and FF | 8 ps uncertainty | partition func +6.3 ps, shift +5.1 ps at FF (P10); top +9.7 ps after the tree, -121.0 ps on global-route parasitics, readout +66.1 ps (T12) | partition met |
 | `core_clk` insertion and skew | 590 ps pin, 350 ps port, 100 ps skew | partition 258 ps mean, 137 ps skew (P10); partition ports at about 300 ps from the top's pin (T10) | open |
 | RX insertion, skew, lane spread | 200 ps, 80 ps, 60 ps | 189 ps mean inside the partition (P10); the flat checks need the top's netlist | open |
-| SLVT share | at most 32% | partition 2.1% (P10), top 5.8% (T10) | met |
+| SLVT share | at most 32% | partition 2.1% (P10), top 6.4% (T12) | met |
 | Utilization | partition 54%, top 52% | partition 55.8% routed (P10), top 51.6% placed | open |
 | Channels between partitions | at most 12 um | 10.8 um | met |
 | Outline | about 2.5:1 | 554.0 x 222.2 um (2.49:1) | met |
 | Static IR drop | 1% partition, 2% top, 3% in sum | partition 1.17% at the workload (P10); top 9.7% on its placed database with default activity (`ir-top`, T10) | open |
-| Cells | about 98,000 | 4 x 14,764 + 64,455 = 123,511 after the trees and hold repair | open |
+| Cells | about 98,000 | 4 x 14,764 + 72,148 = 131,204 after the trees and hold repair (P10, T12) | open |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | met |
 
 Every miss stands in `signoff/pending` with its figure.
@@ -66,12 +70,12 @@ sign-off. The mutation check passes at both levels (partition 93% and 100%
 of control mutants, top 90% and 90%).
 
 What is open: at the partition, the IR drop and the spread of its clock
-tree (137 ps). At the top, the bank SRAM clock rule, which
-left two banks 68 and 151 ps late in T10, where hold repair added 9,985
-buffers against 515 in T9, setup at the input buffers' clock gates and the scan outputs, global and
-detailed routing, the GDS, views and its sign-off run. The detailed router
-takes about 65 to 90 minutes for the partition on 10 threads, so each routing
-pass is slow.
+tree (137 ps). At the top, the slew of a clock leaf of bank 0 on routed
+parasitics and the setup and hold misses that follow from it, the clock
+gate enables (-20.4 ps after the tree), the 9,324 hold buffers of the
+tree stage, detailed routing, the GDS, views and its sign-off run. The
+top's global-route stage takes 2 h 20 min on 4 threads and the partition's
+detailed route about 65 minutes on 10, so each pass is slow.
 
 Deviations from the requirements, both derived in the specification: the
 bank's bypass add is 46 bits, not 47, by the word-growth rule; the RX FIFO is
