@@ -142,7 +142,13 @@ The worst paths start at ``g_bank[0].u_bank.add_from_write_reg``, whose
 clock pin has 470 ps of slew and a latency of 620.8 ps, against 397 ps at
 the registers that capture. A clock leaf of bank 0 is thus driven far
 beyond its slew on routed parasitics, and the stage repairs signal nets
-only. The hold misses are scan-input paths of the same bank. The stage
+only. The hold misses are scan-input paths of the same bank.
+
+A session of its own read that net on the global-route parasitics. It is
+``clknet_4_4__leaf_g_bank[0].u_bank.add_clk``, a ``BUFx12`` driving seven
+loads that all lie within 30 um of it, yet it carries 38.2 fF of wire, so
+its global route takes a long detour. The route guides of that net were
+not read. The stage
 took 2 h 20 min on 4 threads, most of it in repair.
 
 6. What follows
