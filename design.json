@@ -106,7 +106,8 @@
       "+test=core_reset +seed=5",
       "+test=all_resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=barrier +seed=7",
-      "+test=ring_limit +seed=8 +rx_locked"
+      "+test=ring_limit +seed=8 +rx_locked",
+      "+test=overflow_reset +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

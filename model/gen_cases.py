@@ -1082,6 +1082,92 @@ def run_ring_limit():
     return case
 
 
+def run_overflow_reset():
+    """A drop at a full RX FIFO, then a link reset before the next word is read.
+
+    Link 1 opens a readout alone and goes on at once with a batch start, one
+    pixel, a bin clear header and more words, all inside its quiet time. Its
+    partition is held, so the parser stops at the last word of the pixel and
+    the FIFO fills behind the header. When the readout ends, the pixel's run
+    closes and the header waits for the drain, now held by the batch start
+    barrier, while link 1 sends a burst into the one freed entry. The first
+    word written there is the one that reports the drop. It lies in FIFO
+    entry 1 when a link reset clears the FIFO. After the reset link 1 sends
+    the bin clear again, which waits in the FIFO output register behind the
+    held drain while entry 1 still holds the unread word. Interface Section 4
+    sets status_overflow[1] for the drop in any case.
+    """
+    case = Case("overflow_reset", 71)
+    case.power_up(watchdog_us=80)
+    codes = [(3 * pixel + 7 * link) % 32 for link in range(qm.LINKS) for pixel in range(16)]
+    for link in range(qm.LINKS):
+        case.load_map(link, codes[16 * link:16 * link + 16])
+    case.bin_clear()
+
+    readout, batch, clear = case.number, (case.number + 1) & 0xFF, (case.number + 2) & 0xFF
+    case.number = (case.number + 3) & 0xFF
+    pairs = case.random_frame_pairs()
+    readouts = len(case.model.readouts) + 1
+
+    # The bin clear header must land in FIFO entry 1, which follows from the
+    # words written since the power-up clear. Data words ahead of the readout
+    # pad that count, and the parser discards them because no batch has
+    # started.
+    words = sum(1 for entry in case.links[1] if entry >> 60 == LINK_WORD)
+    pad = (1 - (words + 1 + 65 + 64)) % 16
+    case.sync()
+    for _ in range(pad):
+        case.send(1, qm.FRAME_DATA, qm.data_word(1, 1, 1))
+    case.send(1, qm.FRAME_CONFIG, qm.readout_header(readout))
+    case.send(1, qm.FRAME_CONFIG, qm.batch_start_header(batch, 1))
+    for value in pairs:
+        case.send(1, qm.FRAME_CONFIG, value)
+    case.pixel(1, case.random_pixel())
+    case.modelled = False
+    case.send(1, qm.FRAME_CONFIG, qm.bin_clear_header(clear))
+    for lag in range(40):
+        case.send(1, qm.FRAME_DATA, qm.data_word(lag, lag, lag))
+
+    # burst after the readout, then the reset
+    case.links[1].append(field(LINK_READOUT, 60, 4) | readouts)
+    for lag in range(200):
+        case.send(1, qm.FRAME_DATA, qm.data_word(lag, 0, 0))
+    case.modelled = True
+    case.model.loss(1, overflow=True)
+    case.link_reset(1, delay_ps=20000)
+    case.idle(1, 64)
+    case.send(1, qm.FRAME_CONFIG, qm.bin_clear_header(clear))
+    case.idle(1, QUIET_SYNCED["clear"])
+
+    # the other links keep every rule
+    for link in (0, 2, 3):
+        case.after(link, 1500 * 1000)
+        case.send(link, qm.FRAME_CONFIG, qm.readout_header(readout))
+        case.wait_readout_end(link, readouts)
+    for link in (0, 2, 3):
+        case.idle(link, 1500)
+        case.send(link, qm.FRAME_CONFIG, qm.batch_start_header(batch, 1))
+        for value in pairs:
+            case.send(link, qm.FRAME_CONFIG, value)
+        case.idle(link, QUIET_SYNCED["batch"])
+        case.pixel(link, case.random_pixel())
+        case.send(link, qm.FRAME_CONFIG, qm.bin_clear_header(clear))
+        case.idle(link, QUIET_SYNCED["clear"])
+    case.wait_readouts()
+    assert case.model.partitions[1].overflow
+    case.check_status()
+
+    # every link works on after the reset
+    case.batch_start(8, case.random_frame_pairs())
+    case.sync()
+    for link in range(qm.LINKS):
+        for pixel in range(8):
+            case.pixel(link, case.random_pixel())
+    case.readout(sync=False)
+    case.end()
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "results": run_results,
@@ -1091,6 +1177,7 @@ RUNS = {
     "all_resets": lambda: run_all_resets(303),
     "barrier": run_barrier,
     "ring_limit": run_ring_limit,
+    "overflow_reset": run_overflow_reset,
 }
 
 
@@ -1101,7 +1188,7 @@ def main(argv):
         case = RUNS[name]()
         size = case.write(CASE_DIR)
         total += size
-        print("%-12s %3d readouts  status %04x  %8d bytes" % (
+        print("%-14s %3d readouts  status %04x  %8d bytes" % (
             name, len(case.model.readouts), case.model.status(), size))
     print("total %d bytes" % total)
 

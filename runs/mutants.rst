@@ -63,18 +63,24 @@ top      ``qrr_norm_round.sv:43``,               Caught by ``results``, whose re
          ``truncated_held[3]`` stuck at 1        runs its second half with ``rdo_tready``
          (mutant 3)                              low for 112 of every 128 cycles, so
                                                  results wait in the divide stage.
-top      ``qrr_clock_gate.sv:12``, clock         Not equivalent, and not caught. See         ``top_final``
-         inverted at the gate of lag table       below.                                      (survivor),
-         entry 22 (mutant 5)                                                                 ``make formal``
+top      ``qrr_clock_gate.sv:12``, clock         Not equivalent. Not reachable while the     ``top_final``
+         inverted at the gate of lag table       senders keep the quiet times and the        (survivor),
+         entry 22 (mutant 5)                     packet rules of the specification,          ``make formal``
+                                                 Section 3.4, because ``rejoin_start``       2026-12-25
+                                                 proves that only a rejoin in the start
+                                                 cycle of an operation opens a port in its
+                                                 run phase. See below.
 top      bank 3 SRAM ``write`` stuck at 1        Caught by ``core_reset``, in which three    ``top_final``
          (mutant 27)                             core resets meet bin updates of zero in
                                                  the bank pipelines. A read then clears
                                                  its row, and the reset loses the
                                                  write-back, so a bin loses the sums that
                                                  it must keep over a core reset.
-top      ``qrr_rx_fifo.sv:205``, ``load``        Not equivalent, and not caught. See         ``top_final``
-         stuck at 1 in ``rd_overflow``           below.                                      (survivor)
-         (mutant 90)
+top      ``qrr_rx_fifo.sv:205``, ``load``        Not equivalent, and not caught. The run     ``top_final``
+         stuck at 1 in ``rd_overflow``           ``overflow_reset`` drives the only kind of  (survivor),
+         (mutant 90)                             case that shows it. The RTL fails there     ``overflow_reset``
+                                                 against interface Section 4, and the        2026-12-25
+                                                 mutant passes. See below.
 top      ``qrr_batch_control.sv:152``,           Proved equivalent by ``control_phase``:     ``make formal``
          ``phase == PHASE_RUN`` stuck at 1 in    a sweep and its done pulse fall only        2026-12-24;
          ``finish`` (mutant 93)                  inside the run phase, so ``sweep_done``     still a survivor in
@@ -84,36 +90,106 @@ top      ``qrr_batch_control.sv:152``,           Proved equivalent by ``control_
 
 Mutant 5. The inverted clock makes the 16 flops of lag entry 22 take a lag
 write on the falling edge, half a cycle before the rising edge. A zero-delay
-simulation can see this only when the readout's feed register takes lag 22
-in the cycle of a lag write to lag 22. ``control_phase`` proves that sweeps
-run only in the run phase, where a lag write needs a partition in step that
-has not arrived. Its cover task reaches that state in 13 steps: a partition
-out of step rejoins with a late marker in the very cycle in which the
-operation starts, and its next control update is a lag write, which a
-sender gives only by sending a batch start packet while the others read
-out. No bench run makes this race, and in it the RTL itself changes M
-during a readout, against interface Section 6.4. In the netlist the fault
-would show as falling-edge registers in timing, but no check of the project
-fails on them unless their half-cycle paths miss setup.
+simulation can see this only when the readout's feed register takes a bin of
+lag 22 in the cycle of a lag write to lag 22 that changes M. ``control_phase``
+proves that sweeps run only in the run phase. ``rejoin_start`` proves that in
+the run phase the ports in step that have not joined the barrier are exactly
+those whose marker with the number of the last completed operation was taken
+in the start cycle (a rejoin, interface Section 6.3), and that every count
+and lag write of the run phase comes from such a port. Both cover tasks reach
+a lag write in the run phase, in 13 and 7 steps.
+
+No sender that keeps the rules of the specification, Section 3.4, makes that
+rejoin. A marker of operation K reaches the top at most S + L = 4,608 cycles
+after the earliest packet of K, and operation K ends at most S + L plus its
+duration after that packet. The first packet of operation K + 1 on any link
+comes a quiet time after that link's own packet of K. The rejoining marker
+is therefore taken at least 68 cycles before any marker of K + 1 arrives
+(the smallest rounding margin, 72 cycles after a bin clear, less four cycles
+of round-robin arbitration), so the partition is in step when that barrier
+opens and is held like the others. The only reaching sequence breaks a quiet
+time of Section 3.4, the packet skew S, or the host's lowest ``rdo_tready``
+duty of interface Section 3.2. Its next control update must then be a lag
+write during the readout, so the partition must also send a batch start
+packet where the other links send the readout (against "each link sends the
+same packet"), or send its next batch start inside its own readout quiet
+time.
+
+In that sequence the RTL itself changes M during a readout. The rejoined
+partition's lag writes are granted in the run phase and written into the lag
+table, so the bins of those lags that are read after a write use the new M.
+Interface Section 6.4 states that no lag write can arrive during a readout,
+because every partition in step is held. The rejoined partition is in step
+and not held, so the RTL departs from that row for a stimulus outside the
+sender rules. This rests on the two proofs and the cover traces at the level
+of batch control and readout. It was not simulated at the ports, and no
+bench run was written, because the rejoin must fall in one given cycle. The
+mutant stays a survivor. In the netlist the fault would show as
+falling-edge registers in timing, but no check of the project fails on them
+unless their half-cycle paths miss setup.
 
 Mutant 90. The mutant reloads ``rd_overflow`` from the FIFO head in every
 cycle, so it can only add a flag. It does so only while the first word after
 a FIFO clear waits in the output register (a bin clear or readout header
-held by a busy drain) and FIFO entry 1 still holds, from before the clear,
-a word with the loss mark that the parser never read. Such a word is left
-only by a drop at a full FIFO followed by a link reset before the parser
-reaches the next word. In that case the RTL never sets ``status_overflow``,
-while interface Section 4 reports a drop when the next word of the link is
-written, so a test of it would fail on the RTL. None was added. This
-reading of the RTL was not simulated or proved, and the case stays open
-until the RTL or the interface is settled.
+held by a busy drain) and FIFO entry 1 still holds, from before the clear, a
+word with the loss mark that the parser never read. After a clear the first
+word is written into entry 0, so a loss mark in entry 1 is left only by a
+drop at a full FIFO. A word that the parser reads sets the flag in the RTL
+as well, and after a core reset the drain is idle, so the first word never
+waits. Every case in which the mutant differs is therefore a drop whose
+reporting word is cleared by a link reset, for which interface Section 4
+asks for the flag.
+
+The bench run ``overflow_reset`` drives that case from the ports. Link 1
+opens a readout alone and sends a batch start, one pixel, a bin clear header
+and 40 more words inside its quiet time. Its partition is held, so the parser
+stops at the last word of the pixel and the FIFO fills behind the header.
+When the readout ends, the pixel's run closes and the header waits for the
+drain, which the batch start barrier now holds, while link 1 sends a burst.
+The first word of the burst that is written takes the freed entry with the
+loss mark. Data words at the start of the run, which the parser discards,
+place it in entry 1. A link reset then clears the FIFO, and link 1 sends the
+bin clear again, which waits in the output register until the other links
+send their batch start. The expected status follows interface Section 4,
+which reports the drop when the next word of the link is written, so
+``status_overflow[1]`` must be set before the bin clear starts. A copy of
+the bench with probes on FIFO 1 (not kept) showed the unread word in entry 1
+and the waiting header.
+
+The mutant was run as a ``sed`` copy of ``qrr_rx_fifo.sv``, which changes
+all four partitions, and as mutant 90 of the mutation check, which changes
+``u_chan1`` alone, on the bench that the check built for the top. The
+results are given below.
+
+=================================  ============  ===========================
+Design                             Seeds         Result
+=================================  ============  ===========================
+RTL                                9, 1 to 7     fail, ``status_overflow[1]``
+                                                 is 0 at both status checks
+``sed`` copy, all partitions       9, 1 to 7     pass
+mutant 90, ``u_chan1`` only        9             pass
+=================================  ============  ===========================
+
+The RTL never sets the flag in this case, because the word that carries the
+report is cleared with the FIFO and the first word after the clear carries
+the loss mark of the clear alone. The RTL therefore departs from interface
+Section 4 here. The run stays in the bench runs of ``design.json`` as a
+miss, and it does not catch the mutant, which meets Section 4 in this case
+by accident. The mutant stays a survivor until the RTL or the interface is
+changed. While the run fails, ``signoff run signoff/qrr_top.toml --only
+lock,design,bench,coverage,mutants`` (2026-12-25, output folder outside the
+repository) stops the coverage and mutation checks of the top with an error
+on this run, so the top's figures in Section 1 are those of the runs before
+it. By the same reading the RTL also misses the flag when the link reset
+comes before any word is written after the drop. That case was not
+simulated.
 
 3. Formal checks
 ----------------
 
 Each check runs the RTL and a mutant written from it by ``sed``. The tasks
 named ``stuck`` and ``broken`` hold a change that must fail, which shows
-that the check can fail. The results of ``make formal`` (2026-12-24) are
+that the check can fail. The results of ``make formal`` (2026-12-25) are
 given below.
 
 =================  ==========  ==========================================
@@ -131,7 +207,14 @@ control_phase      fail, as    finish at the start of every operation,
 broken             expected    step 11
 control_phase      reached     lag write in the run phase, step 13
 cover
+rejoin_start       pass        basecase and induction, depth 8
+prove
+rejoin_start       fail, as    markers taken in the run phase, step 7
+broken             expected
+rejoin_start       reached     lag write in the run phase, step 7
+cover
 =================  ==========  ==========================================
 
 ``control_phase`` leaves the normalizer out, so its outputs are free and
-the proof holds for any behaviour of it.
+the proof holds for any behaviour of it. ``rejoin_start`` holds batch
+control alone, with every input free.

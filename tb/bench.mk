@@ -93,11 +93,14 @@ formal:
 	  $(FORMAL_DIR)/mutants/qrr_parser_lag.sv > $(FORMAL_DIR)/mutants/qrr_parser_lag_one.sv
 	sed -e "s/assign finish = (start && operation == CTL_BATCH_START)/assign finish = start/" \
 	  rtl/top/qrr_batch_control.sv > $(FORMAL_DIR)/mutants/qrr_batch_control_early.sv
+	sed -e "s/^                          && !(head_marker\[p\] && phase == PHASE_RUN);$$/                          ;/" \
+	  rtl/top/qrr_batch_control.sv > $(FORMAL_DIR)/mutants/qrr_batch_control_open.sv
 	! cmp -s rtl/common/qrr_reset_sync.sv $(FORMAL_DIR)/mutants/qrr_reset_sync_stuck.sv
 	test $$(diff rtl/chan/qrr_parser.sv $(FORMAL_DIR)/mutants/qrr_parser_lag.sv | grep -c '^>') -eq 2
 	test $$(grep -c "lag_next = 6'd1;" $(FORMAL_DIR)/mutants/qrr_parser_lag_one.sv) -eq 1
 	! cmp -s rtl/top/qrr_batch_control.sv $(FORMAL_DIR)/mutants/qrr_batch_control_early.sv
-	for proof in reset_release parser_lag control_phase; do \
+	! cmp -s rtl/top/qrr_batch_control.sv $(FORMAL_DIR)/mutants/qrr_batch_control_open.sv
+	for proof in reset_release parser_lag control_phase rejoin_start; do \
 	  FORMAL_MUTANTS=$(abspath $(FORMAL_DIR))/mutants \
 	    sby -f -j $(BENCH_THREADS) --prefix $(FORMAL_DIR)/$$proof tests/formal/$$proof.sby || exit 1; \
 	done
