@@ -8,10 +8,20 @@ source $::env(FLOW_DIR)/report.tcl
 
 set ::clock_tree_built 1
 read_physical
-load_checkpoint_corners $out_dir/route.odb $::env(SDC_FUNC)
+# A round reads the routed database or the last round's, and names its
+# files after its output.
+set eco_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
+load_checkpoint_corners $out_dir/$eco_input.odb $::env(SDC_FUNC)
 apply_dont_use
-allow_hold_buffers
 unset_case_analysis [get_ports scan_en]
+
+# Shift mode times the link chains' scan outputs against the core
+# registers, and the functional constraints time them against their link
+# clocks only, so the core reference is added for hold here (T25: -4.4 ps
+# at scan_out[15] in shift at FF, which no functional repair saw).
+set link_scan_outputs [get_ports {scan_out[3] scan_out[7] scan_out[11] scan_out[15]}]
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 -add_delay $link_scan_outputs
 
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
@@ -29,7 +39,7 @@ proc elapsed_minutes {} {
 # runs in a session of its own, and this one reads its SPEF.
 if {$::env(ECO_STEP) eq "extract"} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $out_dir/eco_before.spef
+  write_spef $out_dir/${eco_output}_before.spef
 
   # The repair session needs a global route of every net, made from the
   # pins as they stand now. global_route skips nets with wires, so the
@@ -40,11 +50,11 @@ if {$::env(ECO_STEP) eq "extract"} {
     }
   }
   global_route -allow_congestion
-  grt::write_segments $out_dir/eco_routes.txt
+  grt::write_segments $out_dir/${eco_output}_routes.txt
   exit
 }
-read_spef -corner SS $out_dir/eco_before.spef
-read_spef -corner FF $out_dir/eco_before.spef
+read_spef -corner SS $out_dir/${eco_output}_before.spef
+read_spef -corner FF $out_dir/${eco_output}_before.spef
 
 set worst_setup [sta::worst_slack -max]
 set worst_hold  [sta::worst_slack -min]
@@ -55,7 +65,7 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps" $worst_setup $worst_hold
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 if {($worst_setup >= 0 && $worst_hold >= 0) || !$repair} {
   puts "eco: nothing repaired"
-  write_db $out_dir/eco.odb
+  write_db $out_dir/$eco_output.odb
   exit
 }
 
@@ -72,7 +82,7 @@ if {($worst_setup >= 0 && $worst_hold >= 0) || !$repair} {
 # the detailed router's access point, which for a pin across a gcell edge is
 # not the gcell that its guides reach. The routes made in the extraction
 # session are read instead.
-grt::read_segments $out_dir/eco_routes.txt
+grt::read_segments $out_dir/${eco_output}_routes.txt
 
 # Over capacity, the incremental router would remove the wires of every net
 # through the crowded gcells, so it is let run over and the detailed router
@@ -95,8 +105,23 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+if {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW)} {
+  source $::env(FLOW_DIR)/skew.tcl
+}
+# The hold buffers are let in for the hold repair only. Open to the slew
+# repair of the second round, they drove long nets with 255 ps of slew
+# (HB1xp67 at g_bank[4].u_bank.rdata[48]) and that path missed by 43.7 ps
+# once routed.
 repair_design -slew_margin 15
 repair_timing -setup -repair_tns 100 -max_passes 8
+allow_hold_buffers
+
+# Hold from the partitions' outputs read 14 to 22 ps better in this session
+# than once routed (T25: +14.0 ps here, -7.8 ps at sign-off, into the input
+# buffers), so the partitions' early arcs are derated to 0.90 for the hold
+# repair, which takes about 18 ps from those paths. Twice the margin on
+# every path instead took 7,900 hold buffers.
+set_timing_derate -early -cell_delay 0.90 [get_cells {u_chan0 u_chan1 u_chan2 u_chan3}]
 repair_hold 10
 
 set added 0
@@ -155,7 +180,7 @@ foreach net [dict values $touched] {
   }
 }
 
-global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $out_dir/${eco_output}_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # decap and filler
@@ -322,7 +347,7 @@ set route_passes 5
 for {set pass 1} {1} {incr pass} {
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter $last_iteration -verbose 1
+    detailed_route -output_drc $out_dir/${eco_output}_drc.rpt -droute_end_iter $last_iteration -verbose 1
   } message options]
   set route_log [utl::teeStringEnd]
   if {!$failed} {
@@ -354,4 +379,4 @@ puts "eco: routed, $pass routing passes, [drt::detailed_route_num_drvs] violatio
 # ----------------------------------------------------------------------------
 
 check_placement -verbose
-write_db $out_dir/eco.odb
+write_db $out_dir/$eco_output.odb

@@ -286,7 +286,7 @@ ROUTE_RUN = $(OPENROAD) -no_init -no_splash -exit -threads
 
 # $(call closing_stages,level,directory,environment,stage inputs,LEFs,GDS in,
 #   route threads,environment and inputs of the ECO and final stages,
-#   router settings,ECO settings)
+#   router settings,ECO settings,ECO rounds)
 define closing_stages
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds
 $(1)-cts:   $(2)/cts.odb
@@ -316,11 +316,17 @@ $(2)/route.odb: $(2)/route.hash
 	$(3) $(CLOSING_ENV) $(10) $(ROUTE_RUN) $(7) -log $(2)/route.log $(FLOW_DIR)/route.tcl
 
 $(2)/eco.hash: $(2)/route.odb FORCE
-	$$(call stamp,$$@,$$< $(9) $(FLOW_DIR)/eco.tcl,$(8) $(CLOSING_ENV) $(10) $(11))
+	$$(call stamp,$$@,$$< $(9) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/skew.tcl,$(8) $(CLOSING_ENV) $(10) $(11) ECO_ROUNDS=$(12))
 
 $(2)/eco.odb: $(2)/eco.hash
-	$(8) $(CLOSING_ENV) $(10) $(11) ECO_STEP=extract $(ROUTE_RUN) $(7) -log $(2)/eco_extract.log $(FLOW_DIR)/eco.tcl
-	$(8) $(CLOSING_ENV) $(10) $(11) ECO_STEP=repair $(ROUTE_RUN) $(7) -log $(2)/eco.log $(FLOW_DIR)/eco.tcl
+	$(8) $(CLOSING_ENV) $(10) $(11) ECO_STEP=extract ECO_INPUT=route ECO_OUTPUT=$(if $(filter 2,$(12)),eco_1,eco) \
+	  $(ROUTE_RUN) $(7) -log $(2)/$(if $(filter 2,$(12)),eco_1,eco)_extract.log $(FLOW_DIR)/eco.tcl
+	$(8) $(CLOSING_ENV) $(10) $(11) ECO_STEP=repair ECO_INPUT=route ECO_OUTPUT=$(if $(filter 2,$(12)),eco_1,eco) \
+	  $(ROUTE_RUN) $(7) -log $(2)/$(if $(filter 2,$(12)),eco_1,eco).log $(FLOW_DIR)/eco.tcl
+	$(if $(filter 2,$(12)),$(8) $(CLOSING_ENV) $(10) $(11) ECO_STEP=extract ECO_INPUT=eco_1 ECO_OUTPUT=eco \
+	  $(ROUTE_RUN) $(7) -log $(2)/eco_extract.log $(FLOW_DIR)/eco.tcl)
+	$(if $(filter 2,$(12)),$(8) $(CLOSING_ENV) $(10) $(11) ECO_STEP=repair ECO_INPUT=eco_1 ECO_OUTPUT=eco \
+	  $(ROUTE_RUN) $(7) -log $(2)/eco.log $(FLOW_DIR)/eco.tcl)
 
 $(2)/final.hash: $(2)/eco.odb FORCE
 	$$(call stamp,$$@,$$< $(9) $(FLOW_DIR)/final.tcl,$(8) $(CLOSING_ENV))
@@ -353,9 +359,15 @@ TOP_ROUTE_ITERATIONS  = 12
 
 # The partition's routed database goes to extraction as it is. The top's
 # is repaired on its extracted parasitics and routed again (run T25: setup
-# -101.3 to -63.8 ps, hold -50.0 to -7.8 ps, no routing violation).
+# -101.3 to -63.8 ps, hold -50.0 to -7.8 ps, no routing violation). Its
+# sink groups that miss setup are clocked later first (flow/skew.tcl), and
+# a second round mends what the first one's routing changed.
 CHAN_ECO_REPAIR = 0
 TOP_ECO_REPAIR  = 1
+CHAN_ECO_SKEW   = 0
+TOP_ECO_SKEW    = 1
+CHAN_ECO_ROUNDS = 1
+TOP_ECO_ROUNDS  = 2
 
 TOP_CTS_INPUTS   = constraints/qrr_top.func.sdc $(CLOSING_INPUTS) \
                    $(CHAN_DIR)/views/grt/qrr_chan_ss.lib $(CHAN_DIR)/views/grt/qrr_chan_ff.lib
@@ -364,8 +376,8 @@ TOP_FINAL_INPUTS = constraints/qrr_top.func.sdc $(CLOSING_INPUTS) \
 
 CLOSING_INPUTS = $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/closing.mk
 
-$(eval $(call closing_stages,chan,$(CHAN_DIR),$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),,,10,$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),ROUTE_ITERATIONS=$(CHAN_ROUTE_ITERATIONS),ECO_REPAIR=$(CHAN_ECO_REPAIR)))
-$(eval $(call closing_stages,top,$(TOP_DIR),$(TOP_GRT_ENV),$(TOP_CTS_INPUTS),$(CHAN_DIR)/views/qrr_chan.lef,$(CHAN_DIR)/final.gds,12,$(TOP_FINAL_ENV),$(TOP_FINAL_INPUTS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),ECO_REPAIR=$(TOP_ECO_REPAIR)))
+$(eval $(call closing_stages,chan,$(CHAN_DIR),$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),,,10,$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),ROUTE_ITERATIONS=$(CHAN_ROUTE_ITERATIONS),ECO_REPAIR=$(CHAN_ECO_REPAIR) ECO_SKEW=$(CHAN_ECO_SKEW),$(CHAN_ECO_ROUNDS)))
+$(eval $(call closing_stages,top,$(TOP_DIR),$(TOP_GRT_ENV),$(TOP_CTS_INPUTS),$(CHAN_DIR)/views/qrr_chan.lef,$(CHAN_DIR)/final.gds,12,$(TOP_FINAL_ENV),$(TOP_FINAL_INPUTS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SKEW=$(TOP_ECO_SKEW),$(TOP_ECO_ROUNDS)))
 
 # Views of the top for the chip, one session per corner as for the partition.
 .PHONY: top-views
