@@ -113,7 +113,16 @@ if {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW)} {
 # (HB1xp67 at g_bank[4].u_bank.rdata[48]) and that path missed by 43.7 ps
 # once routed.
 repair_design -slew_margin 15
-repair_timing -setup -repair_tns 100 -max_passes 8
+
+# In the second round, on nine endpoints at most 26.5 ps short, the repair
+# removed two buffers and cloned a gate on the clock gate enables of the
+# input buffers and ended at -64.0 ps over 235 endpoints (T27), so that
+# round keeps to sizing, swaps and new buffers.
+if {$eco_input eq "route"} {
+  repair_timing -setup -repair_tns 100 -max_passes 8
+} else {
+  repair_timing -setup -repair_tns 100 -max_passes 8 -skip_buffer_removal -skip_gate_cloning
+}
 allow_hold_buffers
 
 # Hold from the partitions' outputs read 14 to 22 ps better in this session
