@@ -20,8 +20,9 @@ Its function is specified in *nogging-qrr multi-tau q-ring reducer*
 
 The block is not signed off. The partition is: its run P14 ends SIGNOFF
 PASS (runs/closing_fifth_pass.rst). The top is open, and its latest routed
-database is run T25 (runs/closing_sixth_pass.rst), which ends SIGNOFF OPEN
-on setup, hold and data slew. Sections 2 to 6 still give T13's figures
+database is run T27 (runs/closing_seventh_pass.rst), which ends SIGNOFF
+OPEN on setup, data slew and the bench run of the RX FIFO bug of
+Section 12. Sections 2 to 6 still give T13's figures
 where they name T13. Figures below name
 their run. Those of P10 describe the partition's outline and pins, which
 P14 keeps, and its clock tree as it stood before the leaf rules of P13. What is still open is listed in Section 12.
@@ -429,32 +430,41 @@ RX FIFO width          43 bits, one more than the 42 bits of       Sections 4.1
 12. Open items
 ==============
 
-The misses of the top's latest sign-off run (T25) and of the project's
-own checks on T24, the same database before the ECO, are given below.
-Each stands in ``signoff/pending``, and each figure will be replaced by that of the next run. T24 passes the clock
-pin slew, port register skew, IR drop and level checks that T13 missed.
+The misses of the top's latest sign-off run (T27) and of the project's
+own checks on it are given below. Each stands in ``signoff/pending``, and
+each figure will be replaced by that of the next run. T27 passes hold in
+both modes, the clock pin slew, port register skew, IR drop and level
+checks.
 
 =========================  ====================================================  =====
 Item                       Miss                                                  Run
 =========================  ====================================================  =====
-top setup and hold         setup -63.8 ps at SS (168 endpoints), hold            T25
-                           -7.8 ps at FF (8), output hold -4.4 ps at
-                           ``scan_out[15]`` in shift at FF
-top electrical             47 data pins over 320 ps of slew, worst 645 ps, 4     T25
-                           pins over their capacitance limit
-flat timing                func setup -101 ps and hold -63 ps at SS, shift      T24
-                           hold down to -155 ps inside ``u_chan2``
-``core_clk`` insertion     739.5 ps from the pin against 590 ps, skew 315.9 ps   T24
-                           over both levels against 100 ps, 354.7 ps from a
+top setup                  -33.7 ps at SS (23 endpoints), output setup -2.9 ps   T27
+                           at ``rdo_tdata[26]``
+top electrical             19 data pins over 320 ps of slew, worst 338 ps        T27
+RX FIFO overflow flag      a word dropped at a full RX FIFO whose reporting      RTL
+                           word is cleared by a link reset before it is read
+                           never sets ``status_overflow`` (interface
+                           Section 4, bench run ``overflow_reset``); the
+                           partition's RTL must change
+flat timing                func setup -54 ps at ``rdo_tdata[26]``, hold -15 ps  T27
+                           at one scan input, shift hold -157 ps inside
+                           ``u_chan2``
+``core_clk`` insertion     741.9 ps from the pin against 590 ps, skew 318.6 ps   T27
+                           over both levels against 100 ps, 354.6 ps from a
                            partition port against 350 ps
-RX insertion               238.4 ps to the capture flops against 200 ps          T24
-utilization                55.3% partition against 54%, 53.0% top against 52%    T24
+RX insertion               238.4 ps to the capture flops against 200 ps          T27
+utilization                55.3% partition against 54%, 53.1% top against 52%    T27
 =========================  ====================================================  =====
 
 The timing ECO on the routed database is a stage of the flow, switched
-on at the top (T25) and off at the partition. A trial repaired and rerouted the partition clean
-(runs/closing_fifth_pass.rst), but it needs margins of its own before it
-can close a level. Its bank pipelines stand near the
+on at the top and off at the partition. At the top it first clocks late
+the groups of sinks whose inputs miss setup, by buffers ahead of their
+clock pins, then repairs, in two rounds (T27). The top's registers are
+therefore not balanced to one latency after it. A trial repaired and
+rerouted the partition clean (runs/closing_fifth_pass.rst), but it needs
+margins of its own before it can close a level. The top's bank pipelines
+stand near the
 centre rather than beside their SRAMs, so bank clock leaves cross an SRAM.
-The cell count of 115,917 (4 x 12,949 in P14 and 64,121 in T25) is over
+The cell count of 116,856 (4 x 12,949 in P14 and 65,060 in T27) is over
 the planned 98,000.

@@ -121,10 +121,19 @@ T24    top     T23 with the        global        -62.2 ps    +339.1 ps   -1,921 
                partitions
 T25    top     T24 with the ECO    routed, ECO,  -63.8 ps    +333.8 ps   -2,616 ps     -7.8 ps   0        0     64,121  10,067     n/r    94f9009
                on                  sign-off run
+T26    top     T24 with clock      routed, two   -43.7 ps    +333.8 ps   -353.5 ps     -5.8 ps   0        0     64,932  10,140     n/r    n/c
+               delays and two      ECO rounds,
+               ECO rounds          final report
+T27    top     T26 with the        routed, two   -33.7 ps    +333.8 ps   -177 ps       +4.2 ps   0        0     65,060  10,154     n/r    4d65abe
+               ECO's repair        ECO rounds,
+               settings of the     sign-off run
+               record
 =====  ======  ==================  ============  ==========  ==========  ============  ========  =======  ====  ======  =========  =====  =======
 
-The runs from P11 on are described in ``closing_fifth_pass.rst``, and
-T19 to T25 in ``closing_sixth_pass.rst``. Their
+The runs from P11 on are described in ``closing_fifth_pass.rst``,
+T19 to T25 in ``closing_sixth_pass.rst``, and T26 on in
+``closing_seventh_pass.rst``. T26 was made from uncommitted scripts (n/c)
+that differ from those of T27 in the ECO's repair settings named there. Their
 hold column is the worse of both modes. The hold buffers of T15 and T16
 are those of the tree stage. P14 is the first run that signs off a level.
 

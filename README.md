@@ -10,7 +10,7 @@ partition `qrr_chan`, placed four times, and the top `qrr_top` with eight
 bin banks, batch control, the normalizer and the readout. It holds 32 SRAM
 macros.
 
-![Routed top, qrr_top, run T25](runs/qrr_top_route.png)
+![Routed top, qrr_top, run T27](runs/qrr_top_route.png)
 
 The specification is `doc/plan.rst`, the ports and their behaviour are in
 `doc/interface.rst`, and the design review table is `doc/design_review.rst`.
@@ -19,21 +19,22 @@ The specification is `doc/plan.rst`, the ports and their behaviour are in
 
 The design is **not signed off**. The partition `qrr_chan` is signed off:
 its run P14 ends SIGNOFF PASS with all 28 checks passed. The top
-`qrr_top` is open. Its run T25, routed and mended by the ECO stage, ends
-SIGNOFF OPEN with setup (-63.8 ps at SS), hold (-7.8 ps at FF, 8
-endpoints) and data slew (47 pins) open. Its clock pin slew, port register
-skew, IR drop, DRC, LVS and the partition's run pass. T25's routing
-started from a global route 62.2 ps short of setup (T24), outside the
-20 ps within which routing starts, so that the top's sign-off figures no
-longer stand on T13 alone.
+`qrr_top` is open. Its run T27, routed and mended by two ECO rounds that
+also clock late the sink groups whose inputs miss setup, ends SIGNOFF OPEN
+with setup (-33.7 ps at SS over 23 endpoints, and -2.9 ps at one readout
+output) and data slew (19 pins, worst 338 ps) open, and with the bench,
+gate-level, coverage and mutation items of the bench run `overflow_reset`
+open (a design bug in the partition, below). Hold in both modes, clock
+pin slew, port register skew, IR drop, LVS and the partition's run pass.
+T27's routing started from a global route 62.2 ps short of setup (T24),
+outside the 20 ps within which routing starts.
 
 The partition's figures come from `signoff run` on P14, built by the
 scripts of commit ec81793 (`runs/closing_fifth_pass.rst`). The top's
-routed figures come from `signoff run --record` on T25, built by the
-scripts of commit 94f9009 (`runs/closing_sixth_pass.rst`). Both runs'
-figures are in `runs/signoff.csv`. The own checks that read the routed
-top were run on T24 (scripts of commit ca20b36, the same database before
-the ECO) and P14.
+routed figures come from `signoff run --record` on T27, built by the
+scripts of commit 4d65abe (`runs/closing_seventh_pass.rst`), and so do
+the own checks that read the routed top. Both sign-off runs' figures are
+in `runs/signoff.csv`.
 The SRAM views are typical-only, so every figure that rests on them is an
 estimate. The RTL is frozen at commit 2f1fa1e (`runs/rtl_freeze.rst`).
 
@@ -43,53 +44,59 @@ The targets against the measured results are given below.
 |---|---|---|---|
 | Sustained rate, four links | at least 2.0 updates per cycle | 2.025 at `FLUSH_DEPTH` 4, 8 and 16 (bench `workload`, no overflow) | met |
 | `core_clk` setup, partition | 1.0 GHz | +2.5 ps at SS, routed and extracted (P14) | met |
-| `core_clk` setup, top | 1.0 GHz | -63.8 ps at SS, 168 endpoints, routed, mended and extracted (T25); -101.3 ps before the ECO (T24); -62.2 ps at global route | open |
-| RX clocks setup | 500 MHz, link window 320 ps | partition met in sign-off (P14), top +333.8 ps (T25, final report) | met |
-| Hold, SS and FF | 8 ps uncertainty | partition +11.5 ps in function and +2.8 ps in shift at FF (P14); top -7.8 ps at FF over 8 endpoints (T25), -50.0 ps before the ECO (T24) | partition met |
-| Clock pin slew and port register skew | 60 ps at TT, 50 ps | partition 28.3 ps and 42.2 ps (P14); top 51.0 ps and 45.9 ps (T24), pass (T25) | met |
-| `core_clk` insertion and skew | 590 ps pin, 350 ps port, 100 ps skew | 739.5 ps from the pin, 354.7 ps from a partition port, 315.9 ps over both levels (`clock-insertion`, T24) | open |
-| RX insertion and skew | 200 ps, 80 ps | 238.4 ps, 35.5 ps (`rx-clock`, T24) | open |
-| Lane spread | 60 ps | 37.9 ps in the partition (P14, `runs/lane_skew.rst`), 38.4 to 39.6 ps in the channels of the top (`lane-skew`, T24) | met |
-| SLVT share | at most 32% | 4.5% over the hierarchy (`slvt-share`, T24); partition 2.3% (P14) | met |
-| Utilization | partition 54%, top 52% | partition 55.3%, top 53.0% (`outline-check`, T24) | open |
+| `core_clk` setup, top | 1.0 GHz | -33.7 ps at SS, 23 endpoints, and -2.9 ps at `rdo_tdata[26]`, routed, mended and extracted (T27); -63.8 ps over 168 with one ECO round and no clock delays (T25); -101.3 ps before the ECO (T24) | open |
+| RX clocks setup | 500 MHz, link window 320 ps | partition met in sign-off (P14), top +333.8 ps (T27, final report) | met |
+| Hold, SS and FF | 8 ps uncertainty | partition +11.5 ps in function and +2.8 ps in shift at FF (P14); top +7.6 ps, met in both modes at every corner (T27 sign-off), -7.8 ps with one ECO round (T25) | met |
+| Clock pin slew and port register skew | 60 ps at TT, 50 ps | partition 28.3 ps and 42.2 ps (P14); top 51.0 ps and 45.9 ps (T24), pass (T27) | met |
+| `core_clk` insertion and skew | 590 ps pin, 350 ps port, 100 ps skew | 741.9 ps from the pin, 354.6 ps from a partition port, 318.6 ps over both levels (`clock-insertion`, T27, with the ECO's clock delays) | open |
+| RX insertion and skew | 200 ps, 80 ps | 238.4 ps, 35.5 ps (`rx-clock`, T27) | open |
+| Lane spread | 60 ps | 37.9 ps in the partition (P14, `runs/lane_skew.rst`), 38.4 to 39.6 ps at SS in the channels of the top (`lane-skew`, T27) | met |
+| SLVT share | at most 32% | 4.5% over the hierarchy (`slvt-share`, T27); partition 2.3% (P14) | met |
+| Utilization | partition 54%, top 52% | partition 55.3%, top 53.1% (`outline-check`, T27) | open |
 | Channels between partitions | at most 12 um | 10.8 um | met |
 | Outline | about 2.5:1 | 554.0 x 222.2 um (2.49:1) | met |
-| Static IR drop | 1% partition, 2% top | partition 0.95% on VDD and 0.60% on VSS (P14); top 1.67% on VDD and 1.62% on VSS (T24), pass (T25) | met |
-| Cells | about 98,000 | 4 x 12,949 (P14) + 64,121 (T25) = 115,917 | open |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | met |
+| Static IR drop | 1% partition, 2% top | partition 0.95% on VDD and 0.60% on VSS (P14); top 1.67% on VDD and 1.62% on VSS (T24), pass (T27) | met |
+| Cells | about 98,000 | 4 x 12,949 (P14) + 65,060 (T27) = 116,856 | open |
+| Coverage | 90% lines and branches | 100% and 100% at both levels before the run `overflow_reset` was added; the top's coverage and mutation checks cannot run while that run fails | open at the top |
+| Bench runs | every run passes on the RTL and both netlists | 8 of 9; `overflow_reset` fails (RX FIFO design bug, see below) | open |
 
 Every miss stands in `signoff/pending` with its figure.
 
 What is closed: the specification and review table (each finding names
 the run that covers it), the reference model, the two Murphi models (`make
-model`), the RTL of both levels (frozen), the self-checking testbench (eight
-runs, all passing, 100% line and branch coverage, also on both final
-netlists in `gatesim`), the formal checks of three mutation survivors
-(`make formal`), the constraints of both levels in both modes, the
+model`), the RTL of both levels (frozen), the self-checking testbench (nine
+runs, of which eight pass on the RTL and on both final netlists in
+`gatesim`, with 100% line and branch coverage before the ninth was added),
+the formal checks of four mutation survivors (`make formal`), the constraints of both levels in both modes, the
 clock-domain crossing schemes, the four-state Icarus run (`make xcheck`),
 the flow of both levels to GDS, and the partition, signed off in run P14.
-The mutation check passes at both levels (partition 93% of all and 100% of
-control mutants, top 97% and 90%). `make handoff` collects both levels'
+The mutation check passed at both levels before `overflow_reset` was
+added (partition 93% of all and 100% of control mutants, top 97% and
+90%), and passes at the partition. `make handoff` collects both levels'
 views, and the integration notes are `doc/integration.rst`.
 
-What is open, all at the top: setup and hold, the data slew, the insertion
-from the pin and the skew over both levels, the RX insertion, utilization,
-and the cell count. Splitting the large clock gates into copies at the
-leaf level (`flow/gate_clone.tcl`) halved the top's setup miss at global
-route and closed its hold there, and the denser grid over the partitions
-closed the IR drop (`runs/closing_sixth_pass.rst`). The setup misses left
-are the paths across the strip: input buffer into the crossbar, readout
-into a bank SRAM, and inside a bank. The bank pipelines stand near the
-centre rather than beside their SRAMs (bank 0's flops about 220 um from
-its SRAM), and three fence layouts that would hold them there failed or
-lost timing (`runs/closing_fifth_pass.rst`). The hold misses come from the
-partitions' trunk, which routing made about 90 ps faster than the tree
-stage planned, and the ECO stage, now on at the top, mends most of them
-(T25). Two mutation survivors of the top stay
-open (`runs/mutants.rst`): both show only where the RTL departs from the
-interface text (a lag-table write during a readout after a rejoin at an
-operation's start, and a dropped word cleared by a link reset before it is
-reported).
+What is open at the top: setup, the data slew, the insertion from the
+pin and the skew over both levels, the RX insertion, utilization, and the
+cell count. The ECO stage now clocks late each group of sinks whose
+inputs miss setup (`flow/skew.tcl`) and runs in two rounds, which took
+the top's setup from -63.8 ps over 168 endpoints (T25) to -33.7 ps over
+23 and closed hold in both modes (T27, `runs/closing_seventh_pass.rst`).
+The misses left are nets that the second round changed or routed again,
+whose routed delay came out worse than its repair assumed. The clock
+delays move the top's registers off the balance point on purpose, so the
+insertion from the pin and the skew over both levels stay open. The bank
+pipelines still stand near the centre rather than beside their SRAMs
+(`runs/closing_fifth_pass.rst`). The partition's RTL has a design bug, found by the bench run
+`overflow_reset` while settling mutation survivor 90: a word dropped at a
+full RX FIFO whose reporting word is cleared by a link reset before the
+parser reads it never sets `status_overflow`, against interface Section 4.
+The run stays in the bench as a listed miss, and the top's bench,
+gate-level, coverage and mutation items stand in `signoff/pending`. The
+fix changes the partition's RTL, so both levels must be built and signed
+off again after it. Two mutation survivors of the top stay open
+(`runs/mutants.rst`): mutant 90 passes `overflow_reset`, where the RTL
+fails, and mutant 5 is reached only by senders that break the packet rules
+of the specification, where the RTL itself changes M during a readout.
 
 Deviations from the requirements, both derived in the specification: the
 bank's bypass add is 46 bits, not 47, by the word-growth rule; the RX FIFO is
@@ -97,9 +104,9 @@ bank's bypass add is 46 bits, not 47, by the word-growth rule; the RX FIFO is
 
 ## Release
 
-Release 1.0 is not made. It waits for a top that signs off, and then for a
-`make signoff` from a clean checkout whose figures are those of this
-README.
+Release 1.0 is not made. It waits for the fix of the RX FIFO bug, for
+both levels built again and signed off, and then for a `make signoff` from
+a clean checkout whose figures are those of this README.
 
 ## Tools
 
