@@ -63,8 +63,8 @@ extracted database, so a leaf is now delayed ahead of its driver, and
 only a leaf shared with other sinks takes a BUFx8 at its registers.
 
 On T24's routed database the passes placed 211 buffers ahead of 138
-groups and took the session's setup from -101.3 to -82.4 ps, with
-setup TNS from about -3,220 to -364 ps. Hold went from -50.0 to
+groups and took the session's setup from -101.3 to -82.4 ps, and its
+setup TNS to -364 ps (T24's final report: -3,220.8 ps). Hold went from -50.0 to
 -76.3 ps on inputs with setup slack to spare. Eight groups were held by
 their outputs and eight by hold.
 
