@@ -160,8 +160,12 @@ The 23 failing endpoints of T27 start at two registers. Three start at
 ``g_input[3]``'s ``out_data[4]`` and end at the enables of that input
 buffer's own clock gate copies (worst -26.5 ps, as before the second
 round's repair) and at one batch control register. Both are nets whose
-routed delay came out worse than the repair's estimate. A third round
-would take them on, but was not run in this session.
+routed delay came out worse than the repair's estimate. A third round,
+run by hand on T27's database in a folder of its own with the flow's
+script, delayed 30 more groups, added 90 cells and ended its repair at
++0.9 ps setup and +4.2 ps hold, but stopped at the end of the incremental
+global route with ``GRT-0116`` (congestion), since that call does not let
+the route run over as the start of the round does. It was not pursued.
 
 5. Own checks on T27
 --------------------
@@ -203,8 +207,9 @@ The cause was not looked into.
 At the top, setup (-33.7 ps over 23 endpoints, two start registers), one
 readout output (-2.9 ps) and data slew at 19 pins (worst 338 ps) remain,
 all from nets that the second round changed or routed again. A third ECO
-round, or a second round that routes its changed nets before it repairs
-slew, is the next step. The own clock checks stay open, the insertion
+round, with the end of its incremental global route allowed to run over,
+or a second round that routes its changed nets before it repairs slew, is
+the next step. The own clock checks stay open, the insertion
 from the pin now by design of the clock delays, and so do RX insertion,
 utilization and the flat shift hold inside ``u_chan2``.
 
