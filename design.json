@@ -107,7 +107,9 @@
       "+test=all_resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=barrier +seed=7",
       "+test=ring_limit +seed=8 +rx_locked",
-      "+test=overflow_reset +seed=9"
+      "+test=overflow_reset +seed=9",
+      "+test=overflow_early +seed=10",
+      "+test=overflow_core +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

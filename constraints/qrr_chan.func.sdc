@@ -109,9 +109,10 @@ set_false_path -hold -from [get_ports {core_rst_n rx_rst_n}]
 # crossings between core_clk and rx_clk
 # ----------------------------------------------------------------------------
 
-# rx to core: Gray write pointer, clear acknowledge and the FIFO entries read
-# behind the synchronized pointer. A bound of one core cycle keeps the skew
-# between pointer bits below the synchronizer's settling time.
+# rx to core: Gray write pointer, clear acknowledge, overflow report and the
+# FIFO entries read behind the synchronized pointer. A bound of one core
+# cycle keeps the skew between pointer bits below the synchronizer's settling
+# time.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 # The clocks are asynchronous, so a hold check between them has no edge pair
 # to judge.

@@ -21,8 +21,9 @@ Its function is specified in *nogging-qrr multi-tau q-ring reducer*
 The block is not signed off. The partition is: its run P14 ends SIGNOFF
 PASS (runs/closing_fifth_pass.rst). The top is open, and its latest routed
 database is run T27 (runs/closing_seventh_pass.rst), which ends SIGNOFF
-OPEN on setup, data slew and the bench run of the RX FIFO bug of
-Section 12. Sections 2 to 6 still give T13's figures
+OPEN on setup and data slew. Both were built from the RTL before the RX
+FIFO's overflow report was changed (Section 12), so both levels are built
+again from synthesis. Sections 2 to 6 still give T13's figures
 where they name T13. Figures below name
 their run. Those of P10 describe the partition's outline and pins, which
 P14 keeps, and its clock tree as it stood before the leaf rules of P13. What is still open is listed in Section 12.
@@ -442,11 +443,11 @@ Item                       Miss                                                 
 top setup                  -33.7 ps at SS (23 endpoints), output setup -2.9 ps   T27
                            at ``rdo_tdata[26]``
 top electrical             19 data pins over 320 ps of slew, worst 338 ps        T27
-RX FIFO overflow flag      a word dropped at a full RX FIFO whose reporting      RTL
-                           word is cleared by a link reset before it is read
-                           never sets ``status_overflow`` (interface
-                           Section 4, bench run ``overflow_reset``); the
-                           partition's RTL must change
+RX FIFO overflow flag      fixed in the RTL (interface Section 4, bench runs     RTL
+                           ``overflow_reset``, ``overflow_early`` and
+                           ``overflow_core``); the databases of P14 and T27
+                           predate the change, and both levels are built
+                           again from synthesis
 flat timing                func setup -54 ps at ``rdo_tdata[26]``, hold -15 ps  T27
                            at one scan input, shift hold -157 ps inside
                            ``u_chan2``

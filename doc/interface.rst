@@ -137,7 +137,9 @@ links' packets of one operation.
 
 Every status flag is 0 during a core reset and after it until set. A flag
 is set by the event given below and is cleared only by a core reset. An RX
-reset neither sets nor clears a flag.
+reset clears no flag, and sets none other than the overflow report of a
+drop that no written word has reported yet. A drop before a core reset is
+not reported after it.
 
 The status flags are given below.
 
@@ -146,7 +148,8 @@ Flag                       Set by
 =========================  =======================================================
 ``status_seq_error[N]``    a sequence error on link N (specification, Section 4.4)
 ``status_overflow[N]``     a word of link N dropped at a full RX FIFO, reported
-                           when the next word of the link is written
+                           when the next word of the link is written, or at
+                           the link's RX reset if that comes first
 ``status_timeout[N]``      an operation that started without partition N
                            because its marker was missing at the timeout
 ``status_marker_error``    a marker from a partition in step whose type or
@@ -225,7 +228,10 @@ RX FIFO                          cleared through the clear handshake
 open run and its count           discarded
 configuration packet in          discarded, with any of its updates that had
 progress                         not yet been sent
-status flags                     unchanged
+status flags                     unchanged, except that
+                                 ``status_overflow[N]`` is set by a drop
+                                 that no written word had reported
+                                 (Section 4)
 other links and the top          unaffected
 ===============================  ============================================
 

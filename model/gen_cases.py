@@ -1168,6 +1168,133 @@ def run_overflow_reset():
     return case
 
 
+def run_overflow_early():
+    """A drop at a full RX FIFO, then a link reset before any word is written.
+
+    Link 1 opens a readout alone and goes on with a batch start, one pixel, a
+    bin clear header and 40 data words inside its quiet time, so its held
+    partition's FIFO fills and drops words. The link reset then comes while
+    the FIFO is still full, so no word reports the drop. Interface Section 4
+    reports it at the reset: status_overflow[1] must be set. The other links
+    keep every rule, and every link works on after the reset.
+    """
+    case = Case("overflow_early", 72)
+    case.power_up(watchdog_us=80)
+    codes = [(3 * pixel + 7 * link) % 32 for link in range(qm.LINKS) for pixel in range(16)]
+    for link in range(qm.LINKS):
+        case.load_map(link, codes[16 * link:16 * link + 16])
+    case.bin_clear()
+
+    readout, batch, clear = case.number, (case.number + 1) & 0xFF, (case.number + 2) & 0xFF
+    case.number = (case.number + 3) & 0xFF
+    pairs = case.random_frame_pairs()
+    readouts = len(case.model.readouts) + 1
+
+    case.sync()
+    case.send(1, qm.FRAME_CONFIG, qm.readout_header(readout))
+    case.send(1, qm.FRAME_CONFIG, qm.batch_start_header(batch, 1))
+    for value in pairs:
+        case.send(1, qm.FRAME_CONFIG, value)
+    case.modelled = False
+    case.pixel(1, case.random_pixel())
+    case.send(1, qm.FRAME_CONFIG, qm.bin_clear_header(clear))
+    for lag in range(40):
+        case.send(1, qm.FRAME_DATA, qm.data_word(lag, lag, lag))
+    case.modelled = True
+
+    # the reset comes while the partition is still held and the FIFO full
+    case.model.loss(1, overflow=True)
+    case.link_reset(1, delay_ps=20000)
+    case.idle(1, 64)
+    case.send(1, qm.FRAME_CONFIG, qm.bin_clear_header(clear))
+    case.idle(1, QUIET_SYNCED["clear"])
+
+    for link in (0, 2, 3):
+        case.after(link, 1500 * 1000)
+        case.send(link, qm.FRAME_CONFIG, qm.readout_header(readout))
+        case.wait_readout_end(link, readouts)
+    for link in (0, 2, 3):
+        case.idle(link, 1500)
+        case.send(link, qm.FRAME_CONFIG, qm.batch_start_header(batch, 1))
+        for value in pairs:
+            case.send(link, qm.FRAME_CONFIG, value)
+        case.idle(link, QUIET_SYNCED["batch"])
+        case.pixel(link, case.random_pixel())
+        case.send(link, qm.FRAME_CONFIG, qm.bin_clear_header(clear))
+        case.idle(link, QUIET_SYNCED["clear"])
+    case.wait_readouts()
+    assert case.model.partitions[1].overflow
+    case.check_status()
+
+    case.batch_start(8, case.random_frame_pairs())
+    case.sync()
+    for link in range(qm.LINKS):
+        for pixel in range(8):
+            case.pixel(link, case.random_pixel())
+    case.readout(sync=False)
+    case.end()
+    return case
+
+
+def run_overflow_core():
+    """A drop reported by a written word, then a core reset.
+
+    Link 1 fills its held partition's FIFO as in overflow_early, and a burst
+    after the readout writes the word that reports the drop. A core reset
+    then comes before the parser reads the burst. Interface Section 4 does
+    not report a drop from before a core reset after it, so every status
+    flag must be 0 after the reset, and every link works on.
+    """
+    case = Case("overflow_core", 73)
+    case.power_up(watchdog_us=80)
+    codes = [(3 * pixel + 7 * link) % 32 for link in range(qm.LINKS) for pixel in range(16)]
+    for link in range(qm.LINKS):
+        case.load_map(link, codes[16 * link:16 * link + 16])
+    case.bin_clear()
+
+    readout, batch, clear = case.number, (case.number + 1) & 0xFF, (case.number + 2) & 0xFF
+    case.number = (case.number + 3) & 0xFF
+    pairs = case.random_frame_pairs()
+    readouts = len(case.model.readouts) + 1
+
+    case.sync()
+    case.send(1, qm.FRAME_CONFIG, qm.readout_header(readout))
+    case.send(1, qm.FRAME_CONFIG, qm.batch_start_header(batch, 1))
+    for value in pairs:
+        case.send(1, qm.FRAME_CONFIG, value)
+    case.pixel(1, case.random_pixel())
+    case.modelled = False
+    case.send(1, qm.FRAME_CONFIG, qm.bin_clear_header(clear))
+    for lag in range(40):
+        case.send(1, qm.FRAME_DATA, qm.data_word(lag, lag, lag))
+    case.links[1].append(field(LINK_READOUT, 60, 4) | readouts)
+    for lag in range(200):
+        case.send(1, qm.FRAME_DATA, qm.data_word(lag, 0, 0))
+    case.modelled = True
+
+    for link in (0, 2, 3):
+        case.after(link, 1500 * 1000)
+        case.send(link, qm.FRAME_CONFIG, qm.readout_header(readout))
+        case.wait_readout_end(link, readouts)
+    case.wait_readouts()
+    case.sync()
+    case.core_reset(300, release_ps=400)
+    case.sync()
+    case.resync()
+    assert case.model.status() == 0
+    case.check_status()
+
+    case.bin_clear()
+    case.batch_start(8, case.random_frame_pairs())
+    case.sync()
+    for link in range(qm.LINKS):
+        for pixel in range(8):
+            case.pixel(link, case.random_pixel())
+    case.readout(sync=False)
+    case.end()
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "results": run_results,
@@ -1178,6 +1305,8 @@ RUNS = {
     "barrier": run_barrier,
     "ring_limit": run_ring_limit,
     "overflow_reset": run_overflow_reset,
+    "overflow_early": run_overflow_early,
+    "overflow_core": run_overflow_core,
 }
 
 

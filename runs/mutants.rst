@@ -10,7 +10,8 @@ Mutation check
 
 The mutation check draws 30 mutants over all modules and 20 in control
 logic at each level and runs every bench run on each. The last runs were
-made after the bench changes of 2026-12-24 with
+made on 2026-12-25, after the RX FIFO's overflow report was changed and the
+bench runs ``overflow_early`` and ``overflow_core`` were added, with
 ``signoff run signoff/qrr_chan.toml --only lock,design,bench,coverage,mutants``
 and the same for ``signoff/qrr_top.toml``, each with an output folder of
 its own outside the repository. The results are given below.
@@ -19,11 +20,14 @@ its own outside the repository. The results are given below.
 Level    All modules      Control logic    Lines and branches
 =======  ===============  ===============  =========================
 chan     28 of 30 (93%)   20 of 20 (100%)  100% and 100%
-top      29 of 30 (97%)   18 of 20 (90%)   100% and 100%
+top      29 of 30 (97%)   19 of 20 (95%)   100% and 100%
 =======  ===============  ===============  =========================
 
 Both levels pass their bars (85% and 70%). The partition's mutant 17 was
-proved equivalent by the check itself and replaced.
+proved equivalent by the check itself and replaced. The change to the RX
+FIFO removed the register ``rd_overflow`` of the earlier mutant 90, so the
+draw moved: the earlier mutants 25 (partition) and 93 (top) are now 24 and
+92, and the formal checks below name them by their change.
 
 2. Survivors and their resolution
 ---------------------------------
@@ -47,16 +51,16 @@ chan     ``qrr_reset_sync.sv:14``,               Caught by the formal check     
                                                  free (discarded before 2 RX cycles,
                                                  written from 16), so no bench run written
                                                  from the specification can catch it.
-chan     ``qrr_parser.sv:301``, batch-start      Proved equivalent by ``parser_lag``: every  ``make formal``
-         case match stuck at 1 in ``lag_next``   parser output agrees, and ``op_lag``        2026-12-24;
-         (mutant 25)                             agrees whenever ``op_valid`` is 1. The lag  still a survivor in
+chan     ``qrr_parser.sv:298``, batch-start      Proved equivalent by ``parser_lag``: every  ``make formal``
+         case match stuck at 1 in ``lag_next``   parser output agrees, and ``op_lag``        2026-12-25;
+         (mutant 24, 25 before the RX FIFO       agrees whenever ``op_valid`` is 1. The lag  still a survivor in
                                                  count differs only while the parser         ``chan_final``, whose
                                                  discards. ``op_lag`` reaches only           own proof does not
                                                  ``a_lag`` and ``d_lag`` in the              finish
                                                  accumulator, which address the register
                                                  files only with ``a_valid`` and
                                                  ``d_valid``, so no register file word
-                                                 changes.
+         change)                                 changes.
 chan     ``qrr_parser.sv:253``, last lag while   Caught by ``barrier`` (mutant 98).          ``chan_final``
          the drain is busy, stuck at 0
 top      ``qrr_norm_round.sv:43``,               Caught by ``results``, whose readout now    ``top_final``
@@ -76,15 +80,16 @@ top      bank 3 SRAM ``write`` stuck at 1        Caught by ``core_reset``, in wh
                                                  its row, and the reset loses the
                                                  write-back, so a bin loses the sums that
                                                  it must keep over a core reset.
-top      ``qrr_rx_fifo.sv:205``, ``load``        Not equivalent, and not caught. The run     ``top_final``
-         stuck at 1 in ``rd_overflow``           ``overflow_reset`` drives the only kind of  (survivor),
-         (mutant 90)                             case that shows it. The RTL fails there     ``overflow_reset``
-                                                 against interface Section 4, and the        2026-12-25
-                                                 mutant passes. See below.
+top      ``qrr_rx_fifo.sv:205``, ``load``        Not equivalent. The run ``overflow_reset``  ``overflow_reset``,
+         stuck at 1 in ``rd_overflow``           showed a design bug: the RTL failed it      ``overflow_early``,
+         (mutant 90 of the earlier draw)         against interface Section 4. The RX FIFO    ``overflow_core``
+                                                 now reports drops from the RX side, and     2026-12-25
+                                                 the register that the mutant changed is
+                                                 gone. See below.
 top      ``qrr_batch_control.sv:152``,           Proved equivalent by ``control_phase``:     ``make formal``
          ``phase == PHASE_RUN`` stuck at 1 in    a sweep and its done pulse fall only        2026-12-24;
-         ``finish`` (mutant 93)                  inside the run phase, so ``sweep_done``     still a survivor in
-                                                 implies the stuck term in every state       ``top_final``
+         ``finish`` (mutant 92, 93 before the    inside the run phase, so ``sweep_done``     still a survivor in
+         RX FIFO change)                         implies the stuck term in every state       ``top_final``
                                                  reached from reset.
 =======  ======================================  ==========================================  ======================
 
@@ -170,19 +175,39 @@ RTL                                9, 1 to 7     fail, ``status_overflow[1]``
 mutant 90, ``u_chan1`` only        9             pass
 =================================  ============  ===========================
 
-The RTL never sets the flag in this case, because the word that carries the
-report is cleared with the FIFO and the first word after the clear carries
-the loss mark of the clear alone. The RTL therefore departs from interface
-Section 4 here. The run stays in the bench runs of ``design.json`` as a
-miss, and it does not catch the mutant, which meets Section 4 in this case
-by accident. The mutant stays a survivor until the RTL or the interface is
-changed. While the run fails, ``signoff run signoff/qrr_top.toml --only
-lock,design,bench,coverage,mutants`` (2026-12-25, output folder outside the
-repository) stops the coverage and mutation checks of the top with an error
-on this run, so the top's figures in Section 1 are those of the runs before
-it. By the same reading the RTL also misses the flag when the link reset
-comes before any word is written after the drop. That case was not
-simulated.
+The RTL never set the flag in this case, because the word that carried the
+report was cleared with the FIFO and the first word after the clear carried
+the loss mark of the clear alone. The RTL departed from interface Section 4
+there, and the mutant met Section 4 in this case by accident. The same
+reading showed a second miss: a link reset before any word is written after
+the drop.
+
+The RTL was changed (2026-12-25). The RX side of the FIFO now keeps a drop
+pending until the next write or the next RX reset, whichever comes first,
+and then raises a report level that only the clear acknowledge drops. The
+level reaches the core through a two-flop synchronizer of its own
+(``u_overflow_sync``, listed in the partition's crossings) and sets
+``status_overflow`` directly, with no word in between. After a core reset
+the report is masked until the clear that the reset starts has dropped it,
+so a drop from before the reset is not reported after it. Interface
+Section 4 and Section 5.2 now say so. The register ``rd_overflow`` is gone,
+and with it this mutant. Two bench runs were added for the cases around
+it: ``overflow_early`` (the link reset comes while the FIFO is still full)
+and ``overflow_core`` (a reported drop, then a core reset). The results on
+the RTL, from the runs of Section 1, are given below.
+
+=================================  ============  ===========================
+Design                             Seed          Result
+=================================  ============  ===========================
+RTL before the change              9             ``overflow_reset`` fails
+                                   10            ``overflow_early`` fails,
+                                                 ``status_overflow[1]`` is 0
+RTL after the change               9, 10, 11     all three pass, with the
+                                                 other bench runs
+=================================  ============  ===========================
+
+The run of ``overflow_early`` on the RTL before the change was made on a
+copy of the repository outside it, with the same bench.
 
 3. Formal checks
 ----------------

@@ -36,3 +36,24 @@ four partitions at 11,453 um2 each and keeps the 2.5:1 outline. The present
 outlines (118.6 x 91.8 um and 554.0 x 222.2 um) were sized from the first
 synthesis with 12% growth, and the hold buffers of the tree stage have taken
 the partition to 56.8%.
+
+Changes after the freeze
+------------------------
+
+============  ==========================================================
+Date          Change, and the failing test that calls for it
+============  ==========================================================
+2026-12-25    RX FIFO overflow report (``qrr_rx_fifo.sv``,
+              ``qrr_parser.sv``, ``qrr_chan.sv``). The bench run
+              ``overflow_reset`` failed on the RTL against interface
+              Section 4: a word dropped at a full RX FIFO whose reporting
+              word was cleared by a link reset never set
+              ``status_overflow``. The RX side now raises a report level
+              at the next write or the next RX reset after a drop, and
+              the core takes it through a synchronizer of its own
+              (``runs/mutants.rst``, mutant 90). The partition's crossing
+              list and the interface's Sections 4 and 5.2 changed with it,
+              and the bench runs ``overflow_early`` and
+              ``overflow_core`` were added. Both levels are built again
+              from synthesis.
+============  ==========================================================

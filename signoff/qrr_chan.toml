@@ -80,14 +80,14 @@ input_ns = [0.0, 0.680]
 # top bit of a Gray count equals that of its binary count.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fifo.clear_ack_reg", "u_fifo.clear_request_reg", "u_fifo.rd_gray[*]_reg",
-          "u_fifo.wr_bin[4]_reg", "u_fifo.wr_gray[*]_reg"]
-reason = "FIFO pointers in Gray code and the four-phase clear handshake, each through a two-flop synchronizer"
+from   = ["u_fifo.clear_ack_reg", "u_fifo.clear_request_reg", "u_fifo.overflow_report_reg",
+          "u_fifo.rd_gray[*]_reg", "u_fifo.wr_bin[4]_reg", "u_fifo.wr_gray[*]_reg"]
+reason = "FIFO pointers in Gray code, the four-phase clear handshake and the overflow report level, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_fifo.g_entry[*].value[*]_reg"]
-to     = ["u_fifo.rd_code[*]_reg", "u_fifo.rd_loss_reg", "u_fifo.rd_overflow_reg", "u_fifo.rd_word[*]_reg"]
+to     = ["u_fifo.rd_code[*]_reg", "u_fifo.rd_loss_reg", "u_fifo.rd_word[*]_reg"]
 reason = "FIFO words, read only behind the synchronized write pointer, which passes an entry after its write"
 
 [[crossing]]

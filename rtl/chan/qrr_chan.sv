@@ -87,8 +87,8 @@ module qrr_chan
     .rd_word         (fifo_word),
     .rd_code         (fifo_code),
     .rd_loss         (fifo_loss),
-    .rd_overflow     (fifo_overflow),
-    .rd_take         (fifo_take)
+    .rd_take         (fifo_take),
+    .overflow        (fifo_overflow)
   );
 
   // ---------------------------------------------------------------------------
@@ -122,8 +122,8 @@ module qrr_chan
     .word_fields      (fifo_word[21:0]),
     .word_code        (fifo_code),
     .word_loss        (fifo_loss),
-    .word_overflow    (fifo_overflow),
     .word_take        (fifo_take),
+    .overflow         (fifo_overflow),
     .map_read         (map_read),
     .map_read_pixel   (map_read_pixel),
     .map_load         (map_load),

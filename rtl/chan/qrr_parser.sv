@@ -14,8 +14,8 @@ module qrr_parser
   input  logic [21:0] word_fields,
   input  logic [1:0]  word_code,
   input  logic        word_loss,
-  input  logic        word_overflow,
   output logic        word_take,
+  input  logic        overflow,
 
   output logic        map_read,
   output logic [12:0] map_read_pixel,
@@ -83,7 +83,6 @@ module qrr_parser
   logic        active;
   logic        active_next;
   logic        seq_error_set;
-  logic        overflow_set;
 
   // ---------------------------------------------------------------------------
   // word decode
@@ -149,7 +148,6 @@ module qrr_parser
 
     word_take       = 1'b0;
     seq_error_set   = 1'b0;
-    overflow_set    = 1'b0;
     op_valid        = 1'b0;
     op_set          = active;
     op_lag          = lag;
@@ -164,7 +162,6 @@ module qrr_parser
 
     // loss, applied ahead of the word that carries the mark
     if (word_valid && word_loss) begin
-      overflow_set  = word_overflow;
       run_open_next = 1'b0;
       packet_next   = PACKET_NONE;
       mode_next     = MODE_DISCARD;
@@ -379,7 +376,7 @@ module qrr_parser
       status_overflow  <= 1'b0;
     end else begin
       status_seq_error <= status_seq_error || seq_error_set;
-      status_overflow  <= status_overflow || overflow_set;
+      status_overflow  <= status_overflow || overflow;
     end
   end
 

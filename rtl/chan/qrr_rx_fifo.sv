@@ -15,8 +15,8 @@ module qrr_rx_fifo (
   output logic [39:0] rd_word,
   output logic [1:0]  rd_code,
   output logic        rd_loss,
-  output logic        rd_overflow,
-  input  logic        rd_take
+  input  logic        rd_take,
+  output logic        overflow
 );
 
   localparam int ENTRIES    = 16;
@@ -39,6 +39,8 @@ module qrr_rx_fifo (
   logic [4:0] wr_gray;
   logic [4:0] wr_gray_seen;
   logic       loss_pending;
+  logic       drop_pending;
+  logic       overflow_report;
   logic       wr_valid;
   logic       full;
   logic       write;
@@ -47,7 +49,8 @@ module qrr_rx_fifo (
   logic [4:0] rd_bin_next;
   logic [4:0] rd_gray;
   logic [4:0] rd_gray_seen;
-  logic       after_clear;
+  logic       overflow_seen;
+  logic       report_mask;
   logic       running;
   logic       empty;
   logic       load;
@@ -98,6 +101,25 @@ module qrr_rx_fifo (
     end
   end
 
+  // overflow report
+  // A drop is reported by the next write, or by a link reset that comes
+  // first. Only the clear acknowledge drops the report, and it waits for the
+  // RX domain to leave reset, so the core side always sees the report first.
+  always_ff @(posedge rx_clk) begin
+    if (!rx_rst_n) begin
+      drop_pending    <= 1'b0;
+      overflow_report <= overflow_report || drop_pending;
+    end else if (request_seen) begin
+      drop_pending    <= 1'b0;
+      overflow_report <= 1'b0;
+    end else if (write) begin
+      drop_pending    <= 1'b0;
+      overflow_report <= overflow_report || drop_pending;
+    end else if (wr_valid) begin
+      drop_pending    <= 1'b1;
+    end
+  end
+
   // entries
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     qrr_clock_gate u_gate (
@@ -130,6 +152,12 @@ module qrr_rx_fifo (
     .clk (core_clk),
     .d   (wr_gray),
     .q   (wr_gray_seen)
+  );
+
+  qrr_sync #(.WIDTH(1)) u_overflow_sync (
+    .clk (core_clk),
+    .d   (overflow_report),
+    .q   (overflow_seen)
   );
 
   // hold after a core reset
@@ -181,16 +209,18 @@ module qrr_rx_fifo (
     end
   end
 
-  // first word after a clear
+  // report mask after a core reset
+  // A report from before the reset is ignored until the clear that the
+  // reset started has dropped it.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      after_clear <= 1'b0;
-    end else if (clear_wait && !clear_request && !ack_seen && rx_reset_seen_n) begin
-      after_clear <= 1'b1;
-    end else if (load) begin
-      after_clear <= 1'b0;
+      report_mask <= 1'b1;
+    end else if (!clear_wait) begin
+      report_mask <= 1'b0;
     end
   end
+
+  assign overflow = overflow_seen && !report_mask;
 
   // output register
   always_ff @(posedge core_clk) begin
@@ -203,10 +233,9 @@ module qrr_rx_fifo (
 
   always_ff @(posedge core_clk) begin
     if (load) begin
-      rd_loss     <= head[42];
-      rd_overflow <= head[42] && !after_clear;
-      rd_code     <= head[41:40];
-      rd_word     <= head[39:0];
+      rd_loss <= head[42];
+      rd_code <= head[41:40];
+      rd_word <= head[39:0];
     end
   end
 

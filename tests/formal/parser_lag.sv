@@ -13,7 +13,7 @@ module parser_lag
   input logic [21:0] word_fields,
   input logic [1:0]  word_code,
   input logic        word_loss,
-  input logic        word_overflow,
+  input logic        overflow,
   input logic [5:0]  map_ring,
   input logic        drain_busy
 );
@@ -57,7 +57,7 @@ module parser_lag
     .word_fields      (word_fields),
     .word_code        (word_code),
     .word_loss        (word_loss),
-    .word_overflow    (word_overflow),
+    .overflow         (overflow),
     .word_take        (original.word_take),
     .map_read         (original.map_read),
     .map_read_pixel   (original.map_read_pixel),
@@ -89,7 +89,7 @@ module parser_lag
     .word_fields      (word_fields),
     .word_code        (word_code),
     .word_loss        (word_loss),
-    .word_overflow    (word_overflow),
+    .overflow         (overflow),
     .word_take        (mutant.word_take),
     .map_read         (mutant.map_read),
     .map_read_pixel   (mutant.map_read_pixel),

@@ -24,7 +24,8 @@ also clock late the sink groups whose inputs miss setup, ends SIGNOFF OPEN
 with setup (-33.7 ps at SS over 23 endpoints, and -2.9 ps at one readout
 output) and data slew (19 pins, worst 338 ps) open, and with the bench,
 gate-level, coverage and mutation items of the bench run `overflow_reset`
-open (a design bug in the partition, below). Hold in both modes, clock
+open (a design bug in the partition, below, now fixed in the RTL and
+being built again). Hold in both modes, clock
 pin slew, port register skew, IR drop, LVS and the partition's run pass.
 T27's routing started from a global route 62.2 ps short of setup (T24),
 outside the 20 ps within which routing starts.
@@ -36,7 +37,9 @@ scripts of commit 4d65abe (`runs/closing_seventh_pass.rst`), and so do
 the own checks that read the routed top. Both sign-off runs' figures are
 in `runs/signoff.csv`.
 The SRAM views are typical-only, so every figure that rests on them is an
-estimate. The RTL is frozen at commit 2f1fa1e (`runs/rtl_freeze.rst`).
+estimate. The RTL was frozen at commit 2f1fa1e (`runs/rtl_freeze.rst`);
+the one change after it, the RX FIFO's overflow report, is listed there.
+P14 and T27 were built from the RTL before that change.
 
 The targets against the measured results are given below.
 
@@ -57,22 +60,21 @@ The targets against the measured results are given below.
 | Outline | about 2.5:1 | 554.0 x 222.2 um (2.49:1) | met |
 | Static IR drop | 1% partition, 2% top | partition 0.95% on VDD and 0.60% on VSS (P14); top 1.67% on VDD and 1.62% on VSS (T24), pass (T27) | met |
 | Cells | about 98,000 | 4 x 12,949 (P14) + 65,060 (T27) = 116,856 | open |
-| Coverage | 90% lines and branches | 100% and 100% at both levels before the run `overflow_reset` was added; the top's coverage and mutation checks cannot run while that run fails | open at the top |
-| Bench runs | every run passes on the RTL and both netlists | 8 of 9; `overflow_reset` fails (RX FIFO design bug, see below) | open |
+| Coverage | 90% lines and branches | 100% and 100% at both levels on the changed RTL (`signoff run --only coverage`, 2026-12-25) | met |
+| Bench runs | every run passes on the RTL and both netlists | 11 of 11 on the changed RTL; the netlists of P14 and T27 predate the change and fail `overflow_reset` | open until both levels are built again |
 
 Every miss stands in `signoff/pending` with its figure.
 
 What is closed: the specification and review table (each finding names
 the run that covers it), the reference model, the two Murphi models (`make
-model`), the RTL of both levels (frozen), the self-checking testbench (nine
-runs, of which eight pass on the RTL and on both final netlists in
-`gatesim`, with 100% line and branch coverage before the ninth was added),
+model`), the RTL of both levels (frozen, with one change since), the self-checking testbench (eleven
+runs, all of which pass on the RTL with 100% line and branch coverage;
+eight of them passed on both final netlists of P14 and T27 in `gatesim`),
 the formal checks of four mutation survivors (`make formal`), the constraints of both levels in both modes, the
 clock-domain crossing schemes, the four-state Icarus run (`make xcheck`),
-the flow of both levels to GDS, and the partition, signed off in run P14.
-The mutation check passed at both levels before `overflow_reset` was
-added (partition 93% of all and 100% of control mutants, top 97% and
-90%), and passes at the partition. `make handoff` collects both levels'
+the flow of both levels to GDS, and the partition, signed off in run P14
+on the RTL before the RX FIFO change.
+The mutation check passes at both levels. `make handoff` collects both levels'
 views, and the integration notes are `doc/integration.rst`.
 
 What is open at the top: setup, the data slew, the insertion from the
@@ -86,17 +88,19 @@ whose routed delay came out worse than its repair assumed. The clock
 delays move the top's registers off the balance point on purpose, so the
 insertion from the pin and the skew over both levels stay open. The bank
 pipelines still stand near the centre rather than beside their SRAMs
-(`runs/closing_fifth_pass.rst`). The partition's RTL has a design bug, found by the bench run
+(`runs/closing_fifth_pass.rst`). The partition's RTL had a design bug, found by the bench run
 `overflow_reset` while settling mutation survivor 90: a word dropped at a
 full RX FIFO whose reporting word is cleared by a link reset before the
-parser reads it never sets `status_overflow`, against interface Section 4.
-The run stays in the bench as a listed miss, and the top's bench,
-gate-level, coverage and mutation items stand in `signoff/pending`. The
-fix changes the partition's RTL, so both levels must be built and signed
-off again after it. Two mutation survivors of the top stay open
-(`runs/mutants.rst`): mutant 90 passes `overflow_reset`, where the RTL
-fails, and mutant 5 is reached only by senders that break the packet rules
-of the specification, where the RTL itself changes M during a readout.
+parser reads it never set `status_overflow`, against interface Section 4.
+The RTL is now changed (the RX side reports the drop through a
+synchronizer of its own, `runs/mutants.rst`), the bench has two more runs
+around it (`overflow_early`, `overflow_core`), and all eleven runs pass on
+the RTL with 100% of lines and branches; the mutation check passes at both
+levels (partition 93% of all and 100% of control mutants, top 97% and
+95%). Both levels must be built and signed off again from synthesis. One
+mutation survivor of the top stays open (`runs/mutants.rst`): mutant 5 is
+reached only by senders that break the packet rules of the specification,
+where the RTL itself changes M during a readout.
 
 Deviations from the requirements, both derived in the specification: the
 bank's bypass add is 46 bits, not 47, by the word-growth rule; the RX FIFO is
@@ -104,8 +108,8 @@ bank's bypass add is 46 bits, not 47, by the word-growth rule; the RX FIFO is
 
 ## Release
 
-Release 1.0 is not made. It waits for the fix of the RX FIFO bug, for
-both levels built again and signed off, and then for a `make signoff` from
+Release 1.0 is not made. It waits for both levels built again from the
+fixed RTL and signed off, and then for a `make signoff` from
 a clean checkout whose figures are those of this README.
 
 ## Tools
