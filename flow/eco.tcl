@@ -12,16 +12,40 @@ read_physical
 # files after its output.
 set eco_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
-load_checkpoint_corners $out_dir/$eco_input.odb $::env(SDC_FUNC)
+# A round named in ECO_SHIFT_ROUNDS mends shift-mode hold only, on the
+# shift constraints: the functional ones time the scan inputs against
+# another reference register, so their repair does not see those misses
+# (the partition after the RX FIFO change: -0.5 ps at scan_in[0] in shift
+# at FF, +12.4 ps in function).
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_shift [expr {[info exists ::env(ECO_SHIFT_ROUNDS)] && $eco_round in $::env(ECO_SHIFT_ROUNDS)}]
+# The repair step reads the extracted parasitics ahead of the constraints,
+# as sign-off does, so that the registers that the constraints take as the
+# clock's mean arrival (at_mean_arrival) are those of sign-off. Read after
+# them, the shift round picked another register and read +22.8 ps of shift
+# hold where sign-off read -0.5 ps.
+read_timing_corners
+read_db $out_dir/$eco_input.odb
+set_wire_models
+if {$::env(ECO_STEP) ne "extract"} {
+  read_spef -corner SS $out_dir/${eco_output}_before.spef
+  read_spef -corner FF $out_dir/${eco_output}_before.spef
+}
+read_sdc [expr {$eco_shift ? $::env(SDC_SHIFT) : $::env(SDC_FUNC)}]
 apply_dont_use
+# With scan_en held at 1, OpenSTA passes no clock through the clock gates,
+# so shift mode would leave every gated register untimed here (sign-off
+# times them). The enable is left free in both kinds of round.
 unset_case_analysis [get_ports scan_en]
 
 # Shift mode times the link chains' scan outputs against the core
 # registers, and the functional constraints time them against their link
 # clocks only, so the core reference is added for hold here (T25: -4.4 ps
 # at scan_out[15] in shift at FF, which no functional repair saw).
-set link_scan_outputs [get_ports {scan_out[3] scan_out[7] scan_out[11] scan_out[15]}]
-set_output_delay {*}[at_mean_arrival core_clk] -min 0 -add_delay $link_scan_outputs
+if {$level eq "qrr_top" && !$eco_shift} {
+  set link_scan_outputs [get_ports {scan_out[3] scan_out[7] scan_out[11] scan_out[15]}]
+  set_output_delay {*}[at_mean_arrival core_clk] -min 0 -add_delay $link_scan_outputs
+}
 
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
@@ -53,8 +77,6 @@ if {$::env(ECO_STEP) eq "extract"} {
   grt::write_segments $out_dir/${eco_output}_routes.txt
   exit
 }
-read_spef -corner SS $out_dir/${eco_output}_before.spef
-read_spef -corner FF $out_dir/${eco_output}_before.spef
 
 set worst_setup [sta::worst_slack -max]
 set worst_hold  [sta::worst_slack -min]
@@ -63,7 +85,9 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps" $worst_setup $worst_hold
 # A clean database is passed on as it is, and so is one of a level whose
 # ECO is switched off.
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
-if {($worst_setup >= 0 && $worst_hold >= 0) || !$repair} {
+# A shift round counts hold below its margin as a miss.
+set hold_floor [expr {$eco_shift ? $::env(ECO_SHIFT_HOLD_MARGIN_PS) : 0}]
+if {($worst_setup >= 0 && $worst_hold >= $hold_floor) || !$repair} {
   puts "eco: nothing repaired"
   write_db $out_dir/$eco_output.odb
   exit
@@ -105,6 +129,9 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+if {$eco_shift} {
+  set ::env(ECO_SKEW) 0
+}
 if {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW)} {
   source $::env(FLOW_DIR)/skew.tcl
 }
@@ -112,13 +139,27 @@ if {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW)} {
 # repair of the second round, they drove long nets with 255 ps of slew
 # (HB1xp67 at g_bank[4].u_bank.rdata[48]) and that path missed by 43.7 ps
 # once routed.
-repair_design -slew_margin 15
+# The partition's ECO repairs setup only (ECO_SLEW and ECO_HOLD 0): on the
+# partition after the RX FIFO change, whose routed hold was +12.4 ps, the
+# hold repair to its 15 ps margin added 46 buffers on scan inputs, and the
+# router then ended with 207 violations.
+set eco_slew [expr {![info exists ::env(ECO_SLEW)] || $::env(ECO_SLEW)}]
+set eco_hold [expr {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD)}]
+if {$eco_shift} {
+  set eco_slew 0
+  set eco_hold 1
+  set ::env(HOLD_MARGIN_PS) $::env(ECO_SHIFT_HOLD_MARGIN_PS)
+}
+if {$eco_slew} {
+  repair_design -slew_margin 15
+}
 
 # In the second round, on nine endpoints at most 26.5 ps short, the repair
 # removed two buffers and cloned a gate on the clock gate enables of the
 # input buffers and ended at -64.0 ps over 235 endpoints (T27), so that
 # round keeps to sizing, swaps and new buffers.
-if {$eco_input eq "route"} {
+if {$eco_shift} {
+} elseif {$eco_input eq "route"} {
   repair_timing -setup -repair_tns 100 -max_passes 8
 } else {
   repair_timing -setup -repair_tns 100 -max_passes 8 -skip_buffer_removal -skip_gate_cloning
@@ -130,8 +171,14 @@ allow_hold_buffers
 # buffers), so the partitions' early arcs are derated to 0.90 for the hold
 # repair, which takes about 18 ps from those paths. Twice the margin on
 # every path instead took 7,900 hold buffers.
-set_timing_derate -early -cell_delay 0.90 [get_cells {u_chan0 u_chan1 u_chan2 u_chan3}]
-repair_hold 10
+# The partition has no such instances, and an empty list would derate
+# every cell.
+if {$level eq "qrr_top"} {
+  set_timing_derate -early -cell_delay 0.90 [get_cells {u_chan0 u_chan1 u_chan2 u_chan3}]
+}
+if {$eco_hold} {
+  repair_hold 10
+}
 
 set added 0
 set resized 0
@@ -144,6 +191,47 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $added cells added, $resized resized, [elapsed_minutes] min"
+
+# A repair that only swapped threshold voltages keeps every footprint and
+# pin, so the routed wires stay valid. The swaps are then made on a fresh
+# copy of the input database, whose wires and filler cells are untouched
+# (this session has already removed the wires of the swapped cells' nets),
+# and that copy is written without routing. (The partition after the RX
+# FIFO change: one swap, and each rerouting of it ended with 207 spacing
+# violations at clock gate outputs or stopped with DRT-1231.)
+proc vt_family {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} family
+  return $family
+}
+set only_swaps [expr {$added == 0 && $resized > 0}]
+set swaps {}
+foreach inst [$block getInsts] {
+  if {!$only_swaps} {
+    break
+  }
+  lassign [dict get $before [$inst getName]] master location orient
+  set now [[$inst getMaster] getName]
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]
+      || [vt_family $master] ne [vt_family $now]} {
+    set only_swaps 0
+  } elseif {$now ne $master} {
+    lappend swaps [$inst getName] $now
+  }
+}
+if {$only_swaps} {
+  set fresh [odb::dbDatabase_create]
+  odb::read_db $fresh $out_dir/$eco_input.odb
+  set fresh_block [[$fresh getChip] getBlock]
+  foreach {name master} $swaps {
+    set inst [$fresh_block findInst $name]
+    if {$inst eq "NULL" || ![$inst swapMaster [$fresh findMaster $master]]} {
+      utl::error FLW 4 "eco: could not swap $name to $master in $eco_input.odb"
+    }
+  }
+  odb::write_db $fresh $out_dir/$eco_output.odb
+  puts "eco: [expr {[llength $swaps] / 2}] threshold voltage swaps only, made on $eco_input.odb with its routing"
+  exit
+}
 
 # Cells that repair left alone are locked, so that legalization moves only
 # the new and resized ones.
@@ -189,7 +277,10 @@ foreach net [dict values $touched] {
   }
 }
 
-global_route -end_incremental -congestion_report_file $out_dir/${eco_output}_congestion.rpt
+# The end is let run over as well: a third round on T27 stopped here with
+# GRT-0116, and with the overflow let through the detailed router ended
+# with no violation.
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/${eco_output}_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # decap and filler

@@ -319,14 +319,15 @@ $(2)/eco.hash: $(2)/route.odb FORCE
 	$$(call stamp,$$@,$$< $(9) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/skew.tcl,$(8) $(CLOSING_ENV) $(10) $(11) ECO_ROUNDS=$(12))
 
 $(2)/eco.odb: $(2)/eco.hash
-	$(8) $(CLOSING_ENV) $(10) $(11) ECO_STEP=extract ECO_INPUT=route ECO_OUTPUT=$(if $(filter 2,$(12)),eco_1,eco) \
-	  $(ROUTE_RUN) $(7) -log $(2)/$(if $(filter 2,$(12)),eco_1,eco)_extract.log $(FLOW_DIR)/eco.tcl
-	$(8) $(CLOSING_ENV) $(10) $(11) ECO_STEP=repair ECO_INPUT=route ECO_OUTPUT=$(if $(filter 2,$(12)),eco_1,eco) \
-	  $(ROUTE_RUN) $(7) -log $(2)/$(if $(filter 2,$(12)),eco_1,eco).log $(FLOW_DIR)/eco.tcl
-	$(if $(filter 2,$(12)),$(8) $(CLOSING_ENV) $(10) $(11) ECO_STEP=extract ECO_INPUT=eco_1 ECO_OUTPUT=eco \
-	  $(ROUTE_RUN) $(7) -log $(2)/eco_extract.log $(FLOW_DIR)/eco.tcl)
-	$(if $(filter 2,$(12)),$(8) $(CLOSING_ENV) $(10) $(11) ECO_STEP=repair ECO_INPUT=eco_1 ECO_OUTPUT=eco \
-	  $(ROUTE_RUN) $(7) -log $(2)/eco.log $(FLOW_DIR)/eco.tcl)
+	for round in $$$$(seq 1 $(12)); do \
+	  if [ $$$$round = 1 ]; then input=route; else input=eco_$$$$((round - 1)); fi; \
+	  if [ $$$$round = $(12) ]; then output=eco; else output=eco_$$$$round; fi; \
+	  for step in extract repair; do \
+	    if [ $$$$step = extract ]; then log=$$$${output}_extract; else log=$$$$output; fi; \
+	    $(8) $(CLOSING_ENV) $(10) $(11) ECO_ROUND=$$$$round ECO_STEP=$$$$step ECO_INPUT=$$$$input ECO_OUTPUT=$$$$output \
+	      $(ROUTE_RUN) $(7) -log $(2)/$$$$log.log $(FLOW_DIR)/eco.tcl || exit 1; \
+	  done; \
+	done
 
 $(2)/final.hash: $(2)/eco.odb FORCE
 	$$(call stamp,$$@,$$< $(9) $(FLOW_DIR)/final.tcl,$(8) $(CLOSING_ENV))
@@ -357,17 +358,33 @@ $(TOP_DIR)/eco.hash: $(CHAN_DIR)/views/qrr_chan_ss.lib
 CHAN_ROUTE_ITERATIONS = 8
 TOP_ROUTE_ITERATIONS  = 12
 
-# The partition's routed database goes to extraction as it is. The top's
+# Each level is repaired on its extracted parasitics and routed again. The
+# partition needs one round (its route after the RX FIFO change missed
+# setup by 4.6 ps at two endpoints, where P14's had passed). The top's
 # is repaired on its extracted parasitics and routed again (run T25: setup
 # -101.3 to -63.8 ps, hold -50.0 to -7.8 ps, no routing violation). Its
 # sink groups that miss setup are clocked later first (flow/skew.tcl), and
 # a second round mends what the first one's routing changed.
-CHAN_ECO_REPAIR = 0
+CHAN_ECO_REPAIR = 1
 TOP_ECO_REPAIR  = 1
 CHAN_ECO_SKEW   = 0
 TOP_ECO_SKEW    = 1
+CHAN_ECO_SLEW   = 0
+TOP_ECO_SLEW    = 1
+CHAN_ECO_HOLD   = 0
+TOP_ECO_HOLD    = 1
 CHAN_ECO_ROUNDS = 1
 TOP_ECO_ROUNDS  = 2
+# Rounds that mend shift-mode hold only, on the shift constraints, to this
+# margin. None is used: the partition's second round (P15: -0.5 ps at
+# scan_in[0] in shift at FF after routing, read 8.1 ps better in the
+# session, whose mean-arrival register for the scan inputs differs from
+# sign-off's) inserted three hold buffers, and its routing stood at 207
+# spacing violations at clock gate outputs from its second iteration on,
+# as in the trial with 46 hold buffers.
+CHAN_ECO_SHIFT_ROUNDS =
+TOP_ECO_SHIFT_ROUNDS  =
+ECO_SHIFT_HOLD_MARGIN_PS = 10
 
 TOP_CTS_INPUTS   = constraints/qrr_top.func.sdc $(CLOSING_INPUTS) \
                    $(CHAN_DIR)/views/grt/qrr_chan_ss.lib $(CHAN_DIR)/views/grt/qrr_chan_ff.lib
@@ -376,8 +393,8 @@ TOP_FINAL_INPUTS = constraints/qrr_top.func.sdc $(CLOSING_INPUTS) \
 
 CLOSING_INPUTS = $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/closing.mk
 
-$(eval $(call closing_stages,chan,$(CHAN_DIR),$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),,,10,$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),ROUTE_ITERATIONS=$(CHAN_ROUTE_ITERATIONS),ECO_REPAIR=$(CHAN_ECO_REPAIR) ECO_SKEW=$(CHAN_ECO_SKEW),$(CHAN_ECO_ROUNDS)))
-$(eval $(call closing_stages,top,$(TOP_DIR),$(TOP_GRT_ENV),$(TOP_CTS_INPUTS),$(CHAN_DIR)/views/qrr_chan.lef,$(CHAN_DIR)/final.gds,12,$(TOP_FINAL_ENV),$(TOP_FINAL_INPUTS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SKEW=$(TOP_ECO_SKEW),$(TOP_ECO_ROUNDS)))
+$(eval $(call closing_stages,chan,$(CHAN_DIR),$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),,,10,$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),ROUTE_ITERATIONS=$(CHAN_ROUTE_ITERATIONS),ECO_REPAIR=$(CHAN_ECO_REPAIR) ECO_SKEW=$(CHAN_ECO_SKEW) ECO_SLEW=$(CHAN_ECO_SLEW) ECO_HOLD=$(CHAN_ECO_HOLD) ECO_SHIFT_ROUNDS=$(CHAN_ECO_SHIFT_ROUNDS) ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS),$(CHAN_ECO_ROUNDS)))
+$(eval $(call closing_stages,top,$(TOP_DIR),$(TOP_GRT_ENV),$(TOP_CTS_INPUTS),$(CHAN_DIR)/views/qrr_chan.lef,$(CHAN_DIR)/final.gds,12,$(TOP_FINAL_ENV),$(TOP_FINAL_INPUTS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SKEW=$(TOP_ECO_SKEW) ECO_SLEW=$(TOP_ECO_SLEW) ECO_HOLD=$(TOP_ECO_HOLD) ECO_SHIFT_ROUNDS=$(TOP_ECO_SHIFT_ROUNDS) ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS),$(TOP_ECO_ROUNDS)))
 
 # Views of the top for the chip, one session per corner as for the partition.
 .PHONY: top-views

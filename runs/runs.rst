@@ -128,6 +128,10 @@ T27    top     T26 with the        routed, two   -33.7 ps    +333.8 ps   -177 ps
                ECO's repair        ECO rounds,
                settings of the     sign-off run
                record
+P15    chan    RX FIFO change,     routed, ECO   +10.2 ps    n/r         0             -0.5 ps   0        0     12,538  2,109      1,337  n/c
+               setup-only ECO      (one swap),
+               (one threshold      sign-off run
+               voltage swap)
 =====  ======  ==================  ============  ==========  ==========  ============  ========  =======  ====  ======  =========  =====  =======
 
 The runs from P11 on are described in ``closing_fifth_pass.rst``,

@@ -17,21 +17,22 @@ The specification is `doc/plan.rst`, the ports and their behaviour are in
 
 ## Status
 
-The design is **not signed off**. The partition `qrr_chan` is signed off:
-its run P14 ends SIGNOFF PASS with all 28 checks passed. The top
-`qrr_top` is open. Its run T27, routed and mended by two ECO rounds that
-also clock late the sink groups whose inputs miss setup, ends SIGNOFF OPEN
-with setup (-33.7 ps at SS over 23 endpoints, and -2.9 ps at one readout
-output) and data slew (19 pins, worst 338 ps) open, and with the bench,
-gate-level, coverage and mutation items of the bench run `overflow_reset`
-open (a design bug in the partition, below, now fixed in the RTL and
-being built again). Hold in both modes, clock
-pin slew, port register skew, IR drop, LVS and the partition's run pass.
-T27's routing started from a global route 62.2 ps short of setup (T24),
-outside the 20 ps within which routing starts.
+The design is **not signed off**. Both levels are being built again from
+the RTL with the RX FIFO change (below). The partition's new run P15 ends
+SIGNOFF FAIL with 27 checks passed and one open: shift hold misses by
+0.5 ps at FF at one scan input (`signoff/pending`). The partition's
+earlier run P14, on the RTL before the change, ended SIGNOFF PASS. The
+top's new run T28 is in its ECO stage; the top's figures below are still
+T27's, built on P14 from the RTL before the change. T27, routed and
+mended by two ECO rounds that also clock late the sink groups whose
+inputs miss setup, ends SIGNOFF OPEN with setup (-33.7 ps at SS over 23
+endpoints, and -2.9 ps at one readout output) and data slew (19 pins,
+worst 338 ps) open. Hold in both modes, clock pin slew, port register
+skew, IR drop and LVS pass there.
 
-The partition's figures come from `signoff run` on P14, built by the
-scripts of commit ec81793 (`runs/closing_fifth_pass.rst`). The top's
+The partition's figures come from `signoff run --record` on P15
+(`runs/closing_eighth_pass.rst`), or from P14 where a row names it,
+built by the scripts of commit ec81793 (`runs/closing_fifth_pass.rst`). The top's
 routed figures come from `signoff run --record` on T27, built by the
 scripts of commit 4d65abe (`runs/closing_seventh_pass.rst`), and so do
 the own checks that read the routed top. Both sign-off runs' figures are
