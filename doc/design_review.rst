@@ -43,7 +43,8 @@ the following table.
        marker skew and the lowest ``rdo_tready`` duty are bounded, senders
        keep a quiet time, a barrier timeout proceeds without a missing link,
        and overflow is dropped and flagged.
-     - bench run ``barrier``, barrier model
+     - bench runs ``barrier``, ``overflow_reset``, ``overflow_early`` and
+       ``overflow_core``, barrier model
    * - R3
      - ``rx1_rst_n`` pulses at pixel 100, lag 17. About 15 words are lost and
        every later word of link 1 is booked 15 lags low in the wrong ring,

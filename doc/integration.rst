@@ -18,15 +18,14 @@ Its function is specified in *nogging-qrr multi-tau q-ring reducer*
 (doc/plan.rst), and its ports and their behaviour in *nogging-qrr interface*
 (doc/interface.rst).
 
-The block is not signed off. The partition is: its run P14 ends SIGNOFF
-PASS (runs/closing_fifth_pass.rst). The top is open, and its latest routed
-database is run T27 (runs/closing_seventh_pass.rst), which ends SIGNOFF
-OPEN on setup and data slew. Both were built from the RTL before the RX
-FIFO's overflow report was changed (Section 12), so both levels are built
-again from synthesis. Sections 2 to 6 still give T13's figures
+The block is not signed off. Both levels were built again on the RTL
+with the RX FIFO's overflow report change: the partition's run P15 misses
+shift hold by 0.5 ps at one scan input, and the top's run T28 misses
+setup, one hold endpoint, one clock leaf's slew and the readout's port
+register skew (runs/closing_eighth_pass.rst, Section 12). Sections 2 to 6 still give T13's figures
 where they name T13. Figures below name
 their run. Those of P10 describe the partition's outline and pins, which
-P14 keeps, and its clock tree as it stood before the leaf rules of P13. What is still open is listed in Section 12.
+P14 and P15 keep, and its clock tree as it stood before the leaf rules of P13. What is still open is listed in Section 12.
 
 2. Outline and pins
 ===================
@@ -431,41 +430,45 @@ RX FIFO width          43 bits, one more than the 42 bits of       Sections 4.1
 12. Open items
 ==============
 
-The misses of the top's latest sign-off run (T27) and of the project's
-own checks on it are given below. Each stands in ``signoff/pending``, and
-each figure will be replaced by that of the next run. T27 passes hold in
-both modes, the clock pin slew, port register skew, IR drop and level
-checks.
+The misses of the latest sign-off runs (partition P15, top T28, both on
+the RTL with the RX FIFO change) and of the project's own checks on T28
+are given below. Each stands in ``signoff/pending``, and each figure will
+be replaced by that of the next run. T28 passes crossings, routing, DRC,
+LVS, IR drop, bench, gate-level simulation, coverage and mutation checks.
 
 =========================  ====================================================  =====
 Item                       Miss                                                  Run
 =========================  ====================================================  =====
-top setup                  -33.7 ps at SS (23 endpoints), output setup -2.9 ps   T27
-                           at ``rdo_tdata[26]``
-top electrical             19 data pins over 320 ps of slew, worst 338 ps        T27
-RX FIFO overflow flag      fixed in the RTL (interface Section 4, bench runs     RTL
-                           ``overflow_reset``, ``overflow_early`` and
-                           ``overflow_core``); the databases of P14 and T27
-                           predate the change, and both levels are built
-                           again from synthesis
-flat timing                func setup -54 ps at ``rdo_tdata[26]``, hold -15 ps  T27
-                           at one scan input, shift hold -157 ps inside
-                           ``u_chan2``
-``core_clk`` insertion     741.9 ps from the pin against 590 ps, skew 318.6 ps   T27
-                           over both levels against 100 ps, 354.6 ps from a
-                           partition port against 350 ps
-RX insertion               238.4 ps to the capture flops against 200 ps          T27
-utilization                55.3% partition against 54%, 53.1% top against 52%    T27
+partition shift hold       -0.5 ps at FF from ``scan_in[0]`` to                  P15
+                           ``u_ring_map.g_bank[0].value[76]_reg/SI``
+top setup                  -25.5 ps at SS (15 endpoints), into input buffer 2's  T28
+                           head clock gate copy enables
+top hold                   -5.1 ps at FF from ``u_chan3/upd_data[117]``, one     T28
+                           endpoint, both modes
+top clock slew             399.5 ps at SS and 389.4 ps at TT at                  T28
+                           ``g_bank[3].u_bank.fetch_valid_reg/CLK`` (one leaf
+                           of 15 bank valid flags)
+top port register skew     183.1 ps at SS at ``u_readout.u_stream`` against      T28
+                           50 ps
+flat timing                func setup -26 ps, func hold -11 ps at                T28
+                           ``spare_data[117]``, shift hold -154 ps inside
+                           ``u_chan1`` (``u_fifo.rd_word[17]``)
+``core_clk`` insertion     696.2 ps from the pin against 590 ps, skew 341.8 ps   T28
+                           over both levels against 100 ps, partition sink
+                           spread 95.8 ps from its port
+RX insertion               265.3 ps to the capture flops against 200 ps          T28
+lane spread                140.4 to 142.6 ps against 60 ps: ``rx_data[18]``     T28
+                           and ``rx_frame`` reach their flops 80 to 110 ps
+                           late inside the partition
+utilization                54.9% partition against 54%, 53.2% top against 52%    T28
 =========================  ====================================================  =====
 
-The timing ECO on the routed database is a stage of the flow, switched
-on at the top and off at the partition. At the top it first clocks late
-the groups of sinks whose inputs miss setup, by buffers ahead of their
-clock pins, then repairs, in two rounds (T27). The top's registers are
-therefore not balanced to one latency after it. A trial repaired and
-rerouted the partition clean (runs/closing_fifth_pass.rst), but it needs
-margins of its own before it can close a level. The top's bank pipelines
-stand near the
-centre rather than beside their SRAMs, so bank clock leaves cross an SRAM.
-The cell count of 116,856 (4 x 12,949 in P14 and 65,060 in T27) is over
-the planned 98,000.
+The timing ECO on the routed database is a stage of the flow. At the top
+it first clocks late the groups of sinks whose inputs miss setup, by
+buffers ahead of their clock pins, then repairs, in two rounds (T28). The
+top's registers are therefore not balanced to one latency after it. At
+the partition it repairs setup only; a repair of threshold voltage swaps
+alone keeps the routing (P15: one swap). The top's bank pipelines stand
+near the centre rather than beside their SRAMs, so bank clock leaves
+cross an SRAM. The cell count of 116,319 (4 x 12,538 in P15 and 66,167
+in T28) is over the planned 98,000.

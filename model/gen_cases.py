@@ -1082,6 +1082,51 @@ def run_ring_limit():
     return case
 
 
+def overflow_setup(case):
+    """Power-up, ring map, bin clear and the numbers of the overflow runs."""
+    case.power_up(watchdog_us=80)
+    codes = [(3 * pixel + 7 * link) % 32 for link in range(qm.LINKS) for pixel in range(16)]
+    for link in range(qm.LINKS):
+        case.load_map(link, codes[16 * link:16 * link + 16])
+    case.bin_clear()
+
+    readout, batch, clear = case.number, (case.number + 1) & 0xFF, (case.number + 2) & 0xFF
+    case.number = (case.number + 3) & 0xFF
+    pairs = case.random_frame_pairs()
+    readouts = len(case.model.readouts) + 1
+    return readout, batch, clear, pairs, readouts
+
+
+def overflow_others(case, readout, batch, clear, pairs, readouts):
+    """Links 0, 2 and 3 keep every rule: readout, batch start, one pixel, bin clear."""
+    for link in (0, 2, 3):
+        case.after(link, 1500 * 1000)
+        case.send(link, qm.FRAME_CONFIG, qm.readout_header(readout))
+        case.wait_readout_end(link, readouts)
+    for link in (0, 2, 3):
+        case.idle(link, 1500)
+        case.send(link, qm.FRAME_CONFIG, qm.batch_start_header(batch, 1))
+        for value in pairs:
+            case.send(link, qm.FRAME_CONFIG, value)
+        case.idle(link, QUIET_SYNCED["batch"])
+        case.pixel(link, case.random_pixel())
+        case.send(link, qm.FRAME_CONFIG, qm.bin_clear_header(clear))
+        case.idle(link, QUIET_SYNCED["clear"])
+    case.wait_readouts()
+
+
+def overflow_finish(case):
+    """Every link works on: a batch, eight pixels a link and a readout."""
+    case.batch_start(8, case.random_frame_pairs())
+    case.sync()
+    for link in range(qm.LINKS):
+        for pixel in range(8):
+            case.pixel(link, case.random_pixel())
+    case.readout(sync=False)
+    case.end()
+    return case
+
+
 def run_overflow_reset():
     """A drop at a full RX FIFO, then a link reset before the next word is read.
 
@@ -1098,16 +1143,7 @@ def run_overflow_reset():
     sets status_overflow[1] for the drop in any case.
     """
     case = Case("overflow_reset", 71)
-    case.power_up(watchdog_us=80)
-    codes = [(3 * pixel + 7 * link) % 32 for link in range(qm.LINKS) for pixel in range(16)]
-    for link in range(qm.LINKS):
-        case.load_map(link, codes[16 * link:16 * link + 16])
-    case.bin_clear()
-
-    readout, batch, clear = case.number, (case.number + 1) & 0xFF, (case.number + 2) & 0xFF
-    case.number = (case.number + 3) & 0xFF
-    pairs = case.random_frame_pairs()
-    readouts = len(case.model.readouts) + 1
+    readout, batch, clear, pairs, readouts = overflow_setup(case)
 
     # The bin clear header must land in FIFO entry 1, which follows from the
     # words written since the power-up clear. Data words ahead of the readout
@@ -1140,32 +1176,12 @@ def run_overflow_reset():
     case.idle(1, QUIET_SYNCED["clear"])
 
     # the other links keep every rule
-    for link in (0, 2, 3):
-        case.after(link, 1500 * 1000)
-        case.send(link, qm.FRAME_CONFIG, qm.readout_header(readout))
-        case.wait_readout_end(link, readouts)
-    for link in (0, 2, 3):
-        case.idle(link, 1500)
-        case.send(link, qm.FRAME_CONFIG, qm.batch_start_header(batch, 1))
-        for value in pairs:
-            case.send(link, qm.FRAME_CONFIG, value)
-        case.idle(link, QUIET_SYNCED["batch"])
-        case.pixel(link, case.random_pixel())
-        case.send(link, qm.FRAME_CONFIG, qm.bin_clear_header(clear))
-        case.idle(link, QUIET_SYNCED["clear"])
-    case.wait_readouts()
+    overflow_others(case, readout, batch, clear, pairs, readouts)
     assert case.model.partitions[1].overflow
     case.check_status()
 
     # every link works on after the reset
-    case.batch_start(8, case.random_frame_pairs())
-    case.sync()
-    for link in range(qm.LINKS):
-        for pixel in range(8):
-            case.pixel(link, case.random_pixel())
-    case.readout(sync=False)
-    case.end()
-    return case
+    return overflow_finish(case)
 
 
 def run_overflow_early():
@@ -1179,16 +1195,7 @@ def run_overflow_early():
     keep every rule, and every link works on after the reset.
     """
     case = Case("overflow_early", 72)
-    case.power_up(watchdog_us=80)
-    codes = [(3 * pixel + 7 * link) % 32 for link in range(qm.LINKS) for pixel in range(16)]
-    for link in range(qm.LINKS):
-        case.load_map(link, codes[16 * link:16 * link + 16])
-    case.bin_clear()
-
-    readout, batch, clear = case.number, (case.number + 1) & 0xFF, (case.number + 2) & 0xFF
-    case.number = (case.number + 3) & 0xFF
-    pairs = case.random_frame_pairs()
-    readouts = len(case.model.readouts) + 1
+    readout, batch, clear, pairs, readouts = overflow_setup(case)
 
     case.sync()
     case.send(1, qm.FRAME_CONFIG, qm.readout_header(readout))
@@ -1209,31 +1216,11 @@ def run_overflow_early():
     case.send(1, qm.FRAME_CONFIG, qm.bin_clear_header(clear))
     case.idle(1, QUIET_SYNCED["clear"])
 
-    for link in (0, 2, 3):
-        case.after(link, 1500 * 1000)
-        case.send(link, qm.FRAME_CONFIG, qm.readout_header(readout))
-        case.wait_readout_end(link, readouts)
-    for link in (0, 2, 3):
-        case.idle(link, 1500)
-        case.send(link, qm.FRAME_CONFIG, qm.batch_start_header(batch, 1))
-        for value in pairs:
-            case.send(link, qm.FRAME_CONFIG, value)
-        case.idle(link, QUIET_SYNCED["batch"])
-        case.pixel(link, case.random_pixel())
-        case.send(link, qm.FRAME_CONFIG, qm.bin_clear_header(clear))
-        case.idle(link, QUIET_SYNCED["clear"])
-    case.wait_readouts()
+    overflow_others(case, readout, batch, clear, pairs, readouts)
     assert case.model.partitions[1].overflow
     case.check_status()
 
-    case.batch_start(8, case.random_frame_pairs())
-    case.sync()
-    for link in range(qm.LINKS):
-        for pixel in range(8):
-            case.pixel(link, case.random_pixel())
-    case.readout(sync=False)
-    case.end()
-    return case
+    return overflow_finish(case)
 
 
 def run_overflow_core():
@@ -1246,16 +1233,7 @@ def run_overflow_core():
     flag must be 0 after the reset, and every link works on.
     """
     case = Case("overflow_core", 73)
-    case.power_up(watchdog_us=80)
-    codes = [(3 * pixel + 7 * link) % 32 for link in range(qm.LINKS) for pixel in range(16)]
-    for link in range(qm.LINKS):
-        case.load_map(link, codes[16 * link:16 * link + 16])
-    case.bin_clear()
-
-    readout, batch, clear = case.number, (case.number + 1) & 0xFF, (case.number + 2) & 0xFF
-    case.number = (case.number + 3) & 0xFF
-    pairs = case.random_frame_pairs()
-    readouts = len(case.model.readouts) + 1
+    readout, batch, clear, pairs, readouts = overflow_setup(case)
 
     case.sync()
     case.send(1, qm.FRAME_CONFIG, qm.readout_header(readout))
@@ -1285,14 +1263,7 @@ def run_overflow_core():
     case.check_status()
 
     case.bin_clear()
-    case.batch_start(8, case.random_frame_pairs())
-    case.sync()
-    for link in range(qm.LINKS):
-        for pixel in range(8):
-            case.pixel(link, case.random_pixel())
-    case.readout(sync=False)
-    case.end()
-    return case
+    return overflow_finish(case)
 
 
 RUNS = {

@@ -102,3 +102,125 @@ path at +7.6 ps. A shift round to a 10 ps margin (two endpoints below it,
 52 below 15 ps) was tried as P15i and did not route clean, so the miss
 stands (``signoff/pending``).
 
+3. The top (T28)
+----------------
+
+The top was built from synthesis on P15's views with T24's scripts up to
+routing (nothing before the ECO changed since commit ca20b36). The new
+partition's place and route views changed the top's placement, so T28 is
+not T24 again. The figures by stage are given below against T24's.
+
+=====================  ====================  ====================
+Stage                  T24                   T28
+=====================  ====================  ====================
+tree, repaired         -16.4 ps, 4 ends      -12.8 ps, 25 ends
+global route,          -62.2 ps, 136 ends    -146.5 ps, 293 ends
+repaired
+hold at global route   +0.2 ps               -14.8 ps
+detailed route         0 violations          0 violations
+=====================  ====================  ====================
+
+T28's worst paths at global route lose most of their slack to the clock,
+as T25's did after routing: ``g_bank[0]``'s ``add_from_write`` into
+``write_sum[127]`` (-146.5 ps) launches at 523.1 ps and captures at
+404.8 ps, and the readout's ``bin[0]`` into ``feed_pairs`` (-105.8 to
+-119.3 ps) launches at 575.6 ps and captures at 378.4 ps. The first path
+is the bank's 128-bit adder (22 cells), the second a select net of 70
+loads into the result mux.
+
+Routing started 146.5 ps short, far outside the 20 ps within which it
+should start, because there was no time left in the session for another
+global route. One attempt to mend the clock before routing was made on a
+copy (not adopted): the ECO's clock delays (``flow/skew.tcl``) run at
+global route ahead of the repair. With the data paths not yet repaired,
+it delayed 373 groups by 1,281 buffers while the worst setup stayed at
+-280 ps, and the session then stopped with EST-0104 (inconsistent
+parasitics state) at the estimate after the incremental route of those
+buffers. The clock delays belong after the setup repair, where the ECO
+runs them.
+
+The ECO stage ran with the scripts of this pass (two rounds; the changes
+named in Section 2 touch the top only in the order of reading parasitics
+and constraints). Its rounds are given below, with the session's figures.
+
+=====  ======================  ======================  =======================
+Round  Before repair           After repair            Routing
+=====  ======================  ======================  =======================
+1      setup -150.5 ps, hold   clock delays: 329       stopped once with
+       -17.1 ps                buffers ahead of 154    DRT-1231; the second
+                               groups (-96.7 ps);      pass ended at 328
+                               repair: 945 cells       violations, the same
+                               added, 90 resized,      from its fifth
+                               setup -49.1 ps          iteration to its
+                                                       twelfth (27.8 min)
+2      setup -40.4 ps, hold    clock delays: 11        one pass, 0
+       -6.6 ps                 buffers; repair: 170    violations (15.5 min);
+                               cells added, 5          the first round's
+                               resized, setup -5.1 ps  violations were routed
+                                                       again with the rest
+=====  ======================  ======================  =======================
+
+A clean-up of the first round's violations was tried on a copy of its
+database (not adopted, since the second round's routing left none): the
+wires of the 271 signal nets that the 328 violations name were removed
+and the router drew them again from the kept guides, which ended with no
+violation on four threads. The final report of T28 (routed, extracted)
+reads setup -25.5 ps over 15 endpoints (TNS -130.6 ps) and hold -5.1 ps
+at one endpoint, against -33.7 ps over 24 and +4.2 ps for T27.
+
+4. Sign-off and own checks
+--------------------------
+
+Both levels were signed off with ``signoff run --record`` (figures in
+``runs/signoff.csv``); the own checks ran on T28 with ``make -k
+flat-timing clock-insertion rx-clock lane-skew slvt-share outline-check``.
+The results are given below, with T27's on the RTL before the change.
+
+=============================  ==============================  ==============================
+Item                           T27 (P14 inside)                T28 (P15 inside)
+=============================  ==============================  ==============================
+partition sign-off             PASS, 28 checks (P14)           OPEN, 27 passed, slack open:
+                                                               shift hold -0.5 ps at FF
+top sign-off                   OPEN, 23 passed                 OPEN, 25 passed; slack,
+                                                               clocks, electrical and levels
+                                                               open
+top setup, SS                  -33.7 ps, 23 endpoints          -25.5 ps, 15 endpoints, TNS
+                                                               -130.6 ps
+top hold, FF                   +7.6 ps                         -5.1 ps, one endpoint
+                                                               (``u_chan3/upd_data[117]``
+                                                               into input buffer 3)
+top data slew                  19 pins, worst 338 ps           none
+top clock pin slew, TT         pass                            389.4 ps, 23 pins on one leaf
+                                                               (``leaf_split_4``, a BUFx8 to
+                                                               15 bank valid flags)
+top port register skew         pass                            183.1 ps at SS at the
+                                                               readout's ``spare_valid_reg``
+DRC, LVS, IR, routing          pass                            pass
+bench, gate-level, coverage,   open (``overflow_reset``)       pass
+mutants
+cells, top                     65,060                          66,167 (5,946 hold buffers)
+own flat timing                setup -54 ps, FF hold -15 ps,   setup -26 ps, FF hold -11 ps,
+                               shift hold -157 ps in u_chan2   shift hold -154 ps in u_chan1
+own clock insertion            741.9 ps, skew 318.6 ps         696.2 ps, skew 341.8 ps
+own RX insertion               238.4 ps                        265.3 ps
+own lane spread                38.4 to 39.6 ps                 140.4 to 142.6 ps
+own utilization                55.3% / 53.1%                   54.9% / 53.2%
+own SLVT share                 4.5%                            4.7%
+=============================  ==============================  ==============================
+
+The lane spread comes from inside the partition: ``rx_data[18]`` and
+``rx_frame`` reach their capture flops in 152 to 190 ps from their pins
+at SS, the other lanes in 65 to 82 ps, and the capture flops' clocks
+spread over 57.9 ps (``build/checks/lane_skew_SS.rpt``). P15's RX paths
+were not looked into further, nor were the clock leaf with 389 ps of slew,
+the readout's port skew or the flat shift hold inside ``u_chan1``.
+
+5. What was not done
+--------------------
+
+- No second global route of the top: T28 was routed from a global route
+  146.5 ps short of setup.
+- The partition's shift hold miss is not mended (Section 2).
+- The regressions against T27 in clock slew, port skew and lane spread
+  were not traced to a cause.
+- Release 1.0 was not made.

@@ -128,15 +128,20 @@ T27    top     T26 with the        routed, two   -33.7 ps    +333.8 ps   -177 ps
                ECO's repair        ECO rounds,
                settings of the     sign-off run
                record
-P15    chan    RX FIFO change,     routed, ECO   +10.2 ps    n/r         0             -0.5 ps   0        0     12,538  2,109      1,337  n/c
+P15    chan    RX FIFO change,     routed, ECO   +10.2 ps    n/r         0             -0.5 ps   0        0     12,538  2,109      1,337  3308bb4
                setup-only ECO      (one swap),
                (one threshold      sign-off run
                voltage swap)
+T28    top     on P15, T24's       routed, two   -25.5 ps    +281.7 ps   -130.6 ps     -5.1 ps   0        0     66,167  10,189     5,946  3308bb4
+               scripts to          ECO rounds,
+               routing (global     sign-off run
+               route -146.5 ps)
 =====  ======  ==================  ============  ==========  ==========  ============  ========  =======  ====  ======  =========  =====  =======
 
 The runs from P11 on are described in ``closing_fifth_pass.rst``,
-T19 to T25 in ``closing_sixth_pass.rst``, and T26 on in
-``closing_seventh_pass.rst``. T26 was made from uncommitted scripts (n/c)
+T19 to T25 in ``closing_sixth_pass.rst``, T26 and T27 in
+``closing_seventh_pass.rst``, and P15 and T28 in
+``closing_eighth_pass.rst``. T26 was made from uncommitted scripts (n/c)
 that differ from those of T27 in the ECO's repair settings named there. Their
 hold column is the worse of both modes. The hold buffers of T15 and T16
 are those of the tree stage. P14 is the first run that signs off a level.

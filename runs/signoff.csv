@@ -14,16 +14,16 @@ qrr_chan,synth_cells,10050
 qrr_chan,timed_endpoints,13876
 qrr_chan,wire_length_um,110152
 qrr_top,bench_updates_per_cycle,2.025
-qrr_top,cell_area_um2,10154
+qrr_top,cell_area_um2,10188.5
 qrr_top,core_area_um2,122181
 qrr_top,die_area_um2,123017
 qrr_top,excepted_endpoints,40
 qrr_top,exceptions,6
-qrr_top,hold_slack_ns,0.007619
+qrr_top,hold_slack_ns,-0.005121
 qrr_top,max_delays_ns,1
 qrr_top,period_ns,1
-qrr_top,power_mw,209.801
-qrr_top,setup_slack_ns,-0.033663
-qrr_top,synth_cells,48568
+qrr_top,power_mw,209.895
+qrr_top,setup_slack_ns,-0.025532
+qrr_top,synth_cells,48769
 qrr_top,timed_endpoints,49566
-qrr_top,wire_length_um,903295
+qrr_top,wire_length_um,909176
