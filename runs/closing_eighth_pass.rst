@@ -37,9 +37,9 @@ The round's worst path runs from input buffer 0's ``out_data[133]``
 through the crossbar's grant logic into a select net of slice 7 (67 loads
 over 42 x 16 um, driven by one BUFx10) and through an OA222x2 into
 ``data[79]``. Five OA222x2 loads of that net read 301 to 309 ps each from
-the driver's output through their own output, against 110 to 220 ps in
-T27, so the round's reroute made that net slower than the session's
-estimate. Each round's routing moves slack by more than the round gains,
+the driver's output through their own output, where T27's report had two
+such OA222x2 stages at 110 and 217 ps, so the round's reroute made that
+net slower than the session's estimate. Each round's routing moves slack by more than the round gains,
 so rounds do not converge, and ``TOP_ECO_ROUNDS`` stays at 2.
 
 2. The partition (P15)
