@@ -223,4 +223,8 @@ the readout's port skew or the flat shift hold inside ``u_chan1``.
 - The partition's shift hold miss is not mended (Section 2).
 - The regressions against T27 in clock slew, port skew and lane spread
   were not traced to a cause.
+- The hand-off views (``make handoff``), the per-lane skew report
+  (``runs/lane_skew.rst``) and the link pin order
+  (``runs/link_pin_order.rst``) were not generated again from P15 and
+  T28; the two reports name the run P14 that they come from.
 - Release 1.0 was not made.
