@@ -444,6 +444,9 @@ if {[llength $partition_clock_pins]} {
 
 source $::env(FLOW_DIR)/leaf_split.tcl
 source $::env(FLOW_DIR)/capture_leaf.tcl
+if {[info exists ::env(CLOCK_TREE_SIDES)] && $::env(CLOCK_TREE_SIDES)} {
+  source $::env(FLOW_DIR)/tree_sides.tcl
+}
 source $::env(FLOW_DIR)/restitch.tcl
 
 # ----------------------------------------------------------------------------

@@ -58,7 +58,7 @@ TOP_PLACE_ENV = $(TOP_ENV) \
            BLOCK_LIBS_SS=$(CHAN_DIR)/views/place/qrr_chan_ss.lib \
            BLOCK_LIBS_FF=$(CHAN_DIR)/views/place/qrr_chan_ff.lib
 
-TOP_GRT_ENV = $(TOP_ENV) CLOCK_GATE_GROUP=16 CLOCK_GATE_VT=L CTS_APPLY_NDR=none GRT_UPPER_ADJUSTMENT=0.15 MEMORY_FEED_AT=nearest \
+TOP_GRT_ENV = $(TOP_ENV) CLOCK_GATE_GROUP=16 CLOCK_GATE_VT=L CLOCK_TREE_SIDES=1 CTS_APPLY_NDR=none GRT_UPPER_ADJUSTMENT=0.15 MEMORY_FEED_AT=nearest \
            BLOCK_LIBS_SS=$(CHAN_DIR)/views/grt/qrr_chan_ss.lib \
            BLOCK_LIBS_FF=$(CHAN_DIR)/views/grt/qrr_chan_ff.lib
 
@@ -297,7 +297,7 @@ $(1)-final: $(2)/final.odb
 $(1)-gds:   $(2)/final.gds $(2)/final.png
 
 $(2)/cts.hash: $(2)/place.odb FORCE
-	$$(call stamp,$$@,$$< $(4) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/gate_clone.tcl $(FLOW_DIR)/leaf_split.tcl $(FLOW_DIR)/capture_leaf.tcl $(FLOW_DIR)/restitch.tcl $(FLOW_DIR)/trunk.tcl $(FLOW_DIR)/shift_hold.tcl,$(3) $(CLOSING_ENV))
+	$$(call stamp,$$@,$$< $(4) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/gate_clone.tcl $(FLOW_DIR)/leaf_split.tcl $(FLOW_DIR)/capture_leaf.tcl $(FLOW_DIR)/tree_sides.tcl $(FLOW_DIR)/restitch.tcl $(FLOW_DIR)/trunk.tcl $(FLOW_DIR)/shift_hold.tcl,$(3) $(CLOSING_ENV))
 
 $(2)/cts.odb: $(2)/cts.hash
 	$(3) $(CLOSING_ENV) $(OPENROAD_RUN) -log $(2)/cts.log $(FLOW_DIR)/cts.tcl
@@ -400,6 +400,12 @@ ECO_SHIFT_HOLD_MARGIN_PS = 20
 # ps off.
 CHAN_ECO_VT_ROUNDS = 1 2
 TOP_ECO_VT_ROUNDS  = 3
+# The top's rounds that add cells draw every net again from the new guides,
+# as the partition's shift round does: T29's first round kept the other
+# wires around 729 clock delay buffers and 2,142 cells in all, and its
+# routing stopped twice with DRT-1231 and then ended at 2,908 violations
+# after 41 minutes, where the top's full detailed route takes 21.
+TOP_ECO_FULL_REROUTE = 1
 
 TOP_CTS_INPUTS   = constraints/qrr_top.func.sdc $(CLOSING_INPUTS) \
                    $(CHAN_DIR)/views/grt/qrr_chan_ss.lib $(CHAN_DIR)/views/grt/qrr_chan_ff.lib
@@ -409,7 +415,7 @@ TOP_FINAL_INPUTS = constraints/qrr_top.func.sdc $(CLOSING_INPUTS) \
 CLOSING_INPUTS = $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/closing.mk
 
 $(eval $(call closing_stages,chan,$(CHAN_DIR),$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),,,10,$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),ROUTE_ITERATIONS=$(CHAN_ROUTE_ITERATIONS),ECO_REPAIR=$(CHAN_ECO_REPAIR) ECO_SKEW=$(CHAN_ECO_SKEW) ECO_SLEW=$(CHAN_ECO_SLEW) ECO_HOLD=$(CHAN_ECO_HOLD) ECO_SHIFT_ROUNDS=$(CHAN_ECO_SHIFT_ROUNDS) ECO_FULL_REROUTE=1 ECO_VT_ROUNDS="$(CHAN_ECO_VT_ROUNDS)" ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS),$(CHAN_ECO_ROUNDS)))
-$(eval $(call closing_stages,top,$(TOP_DIR),$(TOP_GRT_ENV),$(TOP_CTS_INPUTS),$(CHAN_DIR)/views/qrr_chan.lef,$(CHAN_DIR)/final.gds,12,$(TOP_FINAL_ENV),$(TOP_FINAL_INPUTS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SKEW=$(TOP_ECO_SKEW) ECO_SLEW=$(TOP_ECO_SLEW) ECO_HOLD=$(TOP_ECO_HOLD) ECO_SHIFT_ROUNDS=$(TOP_ECO_SHIFT_ROUNDS) ECO_VT_ROUNDS="$(TOP_ECO_VT_ROUNDS)" ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS),$(TOP_ECO_ROUNDS)))
+$(eval $(call closing_stages,top,$(TOP_DIR),$(TOP_GRT_ENV),$(TOP_CTS_INPUTS),$(CHAN_DIR)/views/qrr_chan.lef,$(CHAN_DIR)/final.gds,12,$(TOP_FINAL_ENV),$(TOP_FINAL_INPUTS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SKEW=$(TOP_ECO_SKEW) ECO_SLEW=$(TOP_ECO_SLEW) ECO_HOLD=$(TOP_ECO_HOLD) ECO_SHIFT_ROUNDS=$(TOP_ECO_SHIFT_ROUNDS) ECO_VT_ROUNDS="$(TOP_ECO_VT_ROUNDS)" ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS) ECO_FULL_REROUTE=$(TOP_ECO_FULL_REROUTE),$(TOP_ECO_ROUNDS)))
 
 # Views of the top for the chip, one session per corner as for the partition.
 .PHONY: top-views

@@ -11,7 +11,7 @@
 # its registers at the leaf level of the tree.
 
 proc gate_clone_groups {iterms limit} {
-  if {[llength $iterms] <= $limit} {
+  if {[llength $iterms] < 2} {
     return [list $iterms]
   }
   set points {}
@@ -24,9 +24,31 @@ proc gate_clone_groups {iterms limit} {
   set ys [lmap point $points {lindex $point 1}]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $points]
-  set half [expr {[llength $sorted] / 2}]
+
+  # A group is cut at a gap of 15 um or more in either direction whatever
+  # its size, since such a gap holds a macro, which its clock net would have
+  # to go round (T29: 40 gate copies drove registers on both sides of an
+  # SRAM). Otherwise a group over the limit is halved along its longer side.
+  set widest 0
+  foreach axis {0 1} {
+    set sorted_axis [lsort -integer -index $axis $points]
+    for {set index 1} {$index < [llength $sorted_axis]} {incr index} {
+      set gap [expr {[lindex $sorted_axis $index $axis] - [lindex $sorted_axis [expr {$index - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set half $index
+        set sorted $sorted_axis
+      }
+    }
+  }
+  if {$widest < 15 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+    if {[llength $iterms] <= $limit} {
+      return [list $iterms]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+  }
   set first  [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 2}]
   set second [lmap point [lrange $sorted $half end] {lindex $point 2}]
   return [concat [gate_clone_groups $first $limit] [gate_clone_groups $second $limit]]
@@ -51,10 +73,10 @@ foreach gate [$block getInsts] {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] <= $gate_limit} {
+  set groups [gate_clone_groups $loads $gate_limit]
+  if {[llength $groups] < 2} {
     continue
   }
-  set groups [gate_clone_groups $loads $gate_limit]
 
   # the first group stays on the gate, each other group gets a copy
   set inputs {}

@@ -56,6 +56,79 @@ set_input_delay {*}[at_mean_arrival scan_clk] -min -$::env(SCAN_IN_HOLD_EXTRA_PS
 
 report_worst_slack -min -digits 1
 set ::env(HOLD_MARGIN_PS) $::env(SHIFT_HOLD_MARGIN_PS)
+
+# ----------------------------------------------------------------------------
+# link lanes
+# ----------------------------------------------------------------------------
+
+# The link lanes are quiet in shift, but they keep a hold check against the
+# tester clock, which the repair met with delay cells on some lanes only
+# (P16: 16 of 21, a lane spread of 144.8 ps at SS in function). Every lane
+# takes the same delay cells instead, one more on all lanes until each
+# meets the margin, so that the repair leaves them alone.
+set lane_ports [get_ports -quiet {rx_data[*] rx_frame}]
+if {$level eq "qrr_chan" && [llength $lane_ports]} {
+  set lane_tails {}
+  foreach port $lane_ports {
+    set net [[$block findBTerm [get_name $port]] getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    lappend lane_tails $net
+  }
+
+  set lane_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+  set lane_cells 0
+  for {set stage 0} {1} {incr stage} {
+    estimate_parasitics -placement
+    set lane_worst 1e9
+    foreach port $lane_ports {
+      foreach path [find_timing_paths -path_delay min -from $port] {
+        set lane_worst [expr {min($lane_worst, [get_property $path slack])}]
+      }
+    }
+    puts [format "shift_hold: %d delay cells on every lane, worst lane hold %.1f ps" $stage $lane_worst]
+    if {$lane_worst >= $::env(HOLD_MARGIN_PS) + 5} {
+      break
+    }
+    if {$stage == 4} {
+      utl::error FLW 31 "shift_hold: the link lanes miss hold with four delay cells each"
+    }
+
+    set next_tails {}
+    set lane 0
+    foreach net $lane_tails {
+      if {[$net getFirstOutput] ne "NULL"} {
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+      } else {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+      }
+      set name lane_delay_${lane}_$stage
+      set inst [odb::dbInst_create $block $lane_master $name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_out]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          $iterm disconnect
+          $iterm connect $output
+        }
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $output
+      lappend next_tails $output
+      incr lane
+      incr lane_cells
+    }
+    set lane_tails $next_tails
+    detailed_placement
+  }
+  puts "shift_hold: $lane_cells lane delay cells"
+}
+
 repair_hold 10
 detailed_placement
 check_placement -verbose
