@@ -66,8 +66,8 @@ set ::env(HOLD_MARGIN_PS) $::env(SHIFT_HOLD_MARGIN_PS)
 # (P16: 16 of 21, a lane spread of 144.8 ps at SS in function). Every lane
 # takes the same delay cells instead, one more on all lanes until each
 # meets the margin, so that the repair leaves them alone.
-set lane_ports [get_ports -quiet {rx_data[*] rx_frame}]
-if {$level eq "qrr_chan" && [llength $lane_ports]} {
+if {$level eq "qrr_chan"} {
+  set lane_ports [get_ports {rx_data[*] rx_frame}]
   set lane_tails {}
   foreach port $lane_ports {
     set net [[$block findBTerm [get_name $port]] getNet]
