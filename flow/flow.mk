@@ -366,10 +366,10 @@ TOP_ROUTE_ITERATIONS  = 12
 # round's extracted parasitics (P16: -1.9 ps after the first). The top's
 # is repaired on its extracted parasitics and routed again (run T25: setup
 # -101.3 to -63.8 ps, hold -50.0 to -7.8 ps, no routing violation). Its
-# sink groups that miss setup are clocked later first (flow/skew.tcl), a
-# second round mends what the first one's routing changed, and a third
-# round swaps threshold voltages and mends hold on the second round's
-# extracted parasitics (below).
+# sink groups that miss setup are clocked later first (flow/skew.tcl), and
+# a second round swaps threshold voltages and mends hold on the first
+# round's extracted parasitics (below). A middle round of full repair was
+# left out for T31, whose session time did not allow it.
 CHAN_ECO_REPAIR = 1
 TOP_ECO_REPAIR  = 1
 CHAN_ECO_SKEW   = 0
@@ -379,7 +379,7 @@ TOP_ECO_SLEW    = 1
 CHAN_ECO_HOLD   = 0
 TOP_ECO_HOLD    = 1
 CHAN_ECO_ROUNDS = 3
-TOP_ECO_ROUNDS  = 3
+TOP_ECO_ROUNDS  = 2
 # Rounds that mend shift-mode hold only, on the shift constraints, to this
 # margin. The partition's third round is one (P16: -0.3 ps at FF from
 # scan_in[0] after the two rounds of swaps). Its buffers are routed with
@@ -394,18 +394,18 @@ TOP_ECO_SHIFT_ROUNDS  =
 ECO_SHIFT_HOLD_MARGIN_PS = 20
 # Rounds that mend setup by threshold voltage swaps alone and hold as the
 # other rounds do; without hold buffers they keep every wire. The top's
-# third round is one: its session reads the extracted parasitics of the
-# second round's routed database, which gave sign-off's slack to the
-# picosecond on T28, where each routed round's own estimate was 10 to 20
-# ps off.
+# last round is one: its session reads the extracted parasitics of the
+# round before, which gave sign-off's slack to the picosecond on T28,
+# where each routed round's own estimate was 10 to 20 ps off.
 CHAN_ECO_VT_ROUNDS = 1 2
-TOP_ECO_VT_ROUNDS  = 3
-# The top's rounds that add cells draw every net again from the new guides,
-# as the partition's shift round does: T29's first round kept the other
-# wires around 729 clock delay buffers and 2,142 cells in all, and its
-# routing stopped twice with DRT-1231 and then ended at 2,908 violations
-# after 41 minutes, where the top's full detailed route takes 21.
-TOP_ECO_FULL_REROUTE = 1
+TOP_ECO_VT_ROUNDS  = 2
+# The top's rounds keep the wires of unchanged nets. Drawn again from the
+# ECO's global routes, every net of T31 routed clean in 21.4 minutes, but
+# its first round's -8.9 ps of setup and +15.0 ps of hold in session read
+# -190.7 ps and -114.0 ps once extracted (a bank read data flop's output
+# net came out at 43.6 fF). T29's round, which kept wires around 2,142
+# changed cells, ended at 2,908 violations; T31's first round changed 669.
+TOP_ECO_FULL_REROUTE = 0
 
 TOP_CTS_INPUTS   = constraints/qrr_top.func.sdc $(CLOSING_INPUTS) \
                    $(CHAN_DIR)/views/grt/qrr_chan_ss.lib $(CHAN_DIR)/views/grt/qrr_chan_ff.lib
