@@ -1,0 +1,154 @@
+..  ==========================================================================
+..  closing_tenth_pass.rst : runs P18 and T31
+..  ==========================================================================
+
+Tenth closing pass (runs P18 and T31)
+=====================================
+
+This pass worked on two causes that the ninth pass left open: the lane
+spread of the partition and the top's clock nets that run round an SRAM.
+Figures are at SS unless a line names TT or FF. Both levels were built from
+the clock tree stage on, the partition from P16's placement and the top from
+T28's placement. The non-routing stages ran at ``FLOW_THREADS`` 4, routing
+at the pinned 10 (partition) and 12 (top) threads.
+
+1. Causes
+---------
+
+Lane spread. P16's lanes read +23.0 ps of shift hold after the tree, against
+the tree stage's shift margin of 30 ps. The repair therefore put a delay
+cell on 16 of the 21 lanes, the five others kept none, and the lanes' data
+arrivals at the capture flops spread by 144.8 ps at SS in function.
+
+Clock nets round an SRAM. The routed and extracted T29 read its worst hold
+path, ``u_crossbar.g_bank[5].data[71]_reg`` to ``data[75]_reg/SI``, at
+-89.3 ps at FF, as its global route had (-87.8 ps). The launch and capture
+flops hang on two copies of one clock gate, whose leaves are fed from
+``clknet_5_24_0_core_clk`` and ``clknet_5_25_0_core_clk``. The first of
+these is driven from x = 335.1 um, east of bank 4's SRAM (316.2 to 332.9
+um), while all 12 of its leaf buffers stand west of it, between 282 and
+308 um. Its route ran 137 um on M5 and 73 um on M4 round the SRAM, with 8.7
+um on M6, the only layer that crosses an SRAM east to west, and brought the
+clock to ``clkbuf_leaf_130_core_clk`` 163.5 ps after its driver (350 ps of
+slew at FF). The ninth pass had put the path at +15.6 ps once routed; that
+figure was wrong, and so was the conclusion that the global route's
+estimate was at fault. A count on T29's tree found 83 clock nets with a
+load behind an SRAM, 40 of them from clock gate copies whose registers
+stood on both sides of one.
+
+2. Changes
+----------
+
+The changes are listed below with the run that measured them.
+
+===============================  ============================================
+Change                           Effect
+===============================  ============================================
+Every link lane of the           P18: lanes at +78.1 ps of shift hold after
+partition takes one HB4xp67      the tree, no repair cell on a lane, lane
+delay cell ahead of the shift    spread 58.4 ps at SS partition alone
+repair (``flow/shift_hold``)     (P16: 144.8 ps)
+Leaf nets and the nets that      T29's tree, global route without repair:
+drive leaf buffers reach no      hold -149.2 to -71.4 ps, setup total -95.9
+load round a macro: a copy of    to -74.5 ns, setup WNS -400.1 to -417.8 ps
+the driver, or the driver        (at SRAM and readout paths that the repair
+itself, goes to the loads' side  mends)
+(``flow/tree_sides``)
+Clock gate copies are cut at     T31: 676 copies (T29: 797), 33 leaves split
+any gap of 15 um                 (T29: 85)
+The top's ECO rounds route       T29's round kept the other wires, stopped
+every net again from the guides  twice with DRT-1231 and ended at 2,908
+                                 violations after 41 minutes
+===============================  ============================================
+
+A first form of the tree change let each crossing climb to the root: its
+copies formed chains six deep and setup at global route fell to -630 ps, so
+the change now moves each crossing up one net only and takes only crossings
+that cost more than 30 um of extra wire.
+
+3. The partition (P18)
+----------------------
+
+P18 was built by the scripts of commit c5381b9 with the lane change of
+``flow/shift_hold.tcl``. The later commits change only steps that the
+partition does not run (the top's tree and ECO settings, and the lane step's
+guard), so its build was not repeated. The tree stage's content stamp was
+renewed by hand for those scripts, and the stamps of every later stage
+matched the scripts of commit e899586. Its figures are given below against
+P16's.
+
+=================================  =================  =================
+Stage                              P16                P18
+=================================  =================  =================
+global route, repaired             -0.3 ps            +4.4 ps
+routed, extracted                  -2.3 ps            +6.0 ps, hold
+                                                      +8.5 ps
+ECO rounds 1 and 2 (swaps)         two swaps          nothing to repair
+ECO round 3 (shift, full reroute)  one buffer,        one buffer,
+                                   0 violations       0 violations
+                                   (17.9 min)         (19.4 min)
+sign-off setup                     +3.0 ps            +12.1 ps
+sign-off hold                      +0.2 ps            +4.7 ps
+cells, cell area                   12,551, 2,110.1    12,577, 2,113.2
+                                   um2                um2
+hold buffers (HB cells)            1,343              1,348
+=================================  =================  =================
+
+``signoff run signoff/qrr_chan.toml --record`` on P18 ended with
+``SIGNOFF PASS qrr_chan: 28 passed``. The per-lane skew check of the
+partition alone (``make lane-skew CHECK_LEVEL=qrr_chan``) gave the figures
+below. It is a partial check by its own rule, since the top's share is not
+measured.
+
+=======================================  ==========  ==========  ========
+Figure                                   SS          FF          Budget
+=======================================  ==========  ==========  ========
+spread of clock minus data               58.4 ps     24.8 ps     60 ps
+clock skew over the 42 capture flops     34.3 ps     15.5 ps     30 ps
+pin-to-D mismatch                        29.9 ps     13.0 ps     30 ps
+=======================================  ==========  ==========  ========
+
+The capture flops' clock skew of 34.3 ps at SS is over its share.
+
+4. The top (T31)
+----------------
+
+T31 was built from its clock tree stage on P18's views, with the tree
+changes of Section 2. Its figures by stage are given below against T28's
+and T29's.
+
+==============================  ==================  ==================  ==================
+Stage                           T28                 T29                 T31
+==============================  ==================  ==================  ==================
+tree, repaired                  -12.8 ps, 25 ends   -2.4 ps, 2 ends,    -1.1 ps, 2 ends,
+                                                    hold +9.5 ps        hold +12.3 ps
+clock gate copies, leaf         n/r, 163            797, 175            676, 73
+split buffers
+clock buffers moved or copied   none                none                2 and 15
+to an SRAM's far side
+global route, setup repaired    n/r                 n/r                 -36.2 ps, 19 ends
+global route, hold repaired     -146.5 ps, 293      -197.9 ps, 791      -94.9 ps, 77 ends,
+                                ends, hold -14.8    ends, hold -87.8    hold -32.7 ps
+                                ps                  ps
+routed, extracted (ECO          -150.5 ps           -196.7 ps, hold     -94.4 ps, hold
+session)                                            -89.3 ps            -38.5 ps
+ECO round 1, clock delays       329 buffers         729 buffers, 195    117 buffers, 66
+                                                    groups              groups
+ECO round 1, in session         -49.1 ps            -56.8 ps, hold      -8.9 ps, hold
+                                                    -17.7 ps            +15.0 ps
+==============================  ==================  ==================  ==================
+
+The global route's worst path after hold repair,
+``u_readout.bin[6]_reg`` to ``u_readout.feed_bin[120]_reg``, passes two
+``HB4xp67`` hold buffers (108.6 and 126.6 ps). Setup stood at -36.2 ps
+before the hold repair, so the repair's setup margin of 10 ps did not keep
+its buffers off that path.
+
+The first ECO round was first routed with every net drawn again from the
+ECO's global routes. It routed with no violation in 21.4 minutes, but the
+next round's extraction read setup -190.7 ps and hold -114.0 ps, against
+-8.9 ps and +15.0 ps in the first round's session. The worst path left
+``g_bank[4].u_bank.rdata[36]_reg`` on a net of 43.6 fF with 570 ps of
+slew. The run was stopped in its second round, and the ECO was run again
+from the routed database with the wires of unchanged nets kept, in two
+rounds, the second of threshold voltage swaps and hold repair.
