@@ -178,7 +178,10 @@ if {$eco_shift} {
   set eco_hold 1
   set ::env(HOLD_MARGIN_PS) $::env(ECO_SHIFT_HOLD_MARGIN_PS)
 }
-if {$eco_vt} {
+# A swap round repairs slew as well when it is named in ECO_VT_SLEW_ROUNDS.
+# T31's scan enable net to 19 bank and crossbar flops ran round an SRAM
+# from a slew buffer of its first round (461 ps at SS against 320 ps).
+if {$eco_vt && !([info exists ::env(ECO_VT_SLEW_ROUNDS)] && $eco_round in $::env(ECO_VT_SLEW_ROUNDS))} {
   set eco_slew 0
 }
 if {$eco_slew} {

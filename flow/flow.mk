@@ -367,9 +367,8 @@ TOP_ROUTE_ITERATIONS  = 12
 # is repaired on its extracted parasitics and routed again (run T25: setup
 # -101.3 to -63.8 ps, hold -50.0 to -7.8 ps, no routing violation). Its
 # sink groups that miss setup are clocked later first (flow/skew.tcl), and
-# a second round swaps threshold voltages and mends hold on the first
-# round's extracted parasitics (below). A middle round of full repair was
-# left out for T31, whose session time did not allow it.
+# the later rounds swap threshold voltages and mend hold on the round
+# before's extracted parasitics (below), the last one slew as well.
 CHAN_ECO_REPAIR = 1
 TOP_ECO_REPAIR  = 1
 CHAN_ECO_SKEW   = 0
@@ -379,7 +378,7 @@ TOP_ECO_SLEW    = 1
 CHAN_ECO_HOLD   = 0
 TOP_ECO_HOLD    = 1
 CHAN_ECO_ROUNDS = 3
-TOP_ECO_ROUNDS  = 2
+TOP_ECO_ROUNDS  = 3
 # Rounds that mend shift-mode hold only, on the shift constraints, to this
 # margin. The partition's third round is one (P16: -0.3 ps at FF from
 # scan_in[0] after the two rounds of swaps). Its buffers are routed with
@@ -398,7 +397,10 @@ ECO_SHIFT_HOLD_MARGIN_PS = 20
 # round before, which gave sign-off's slack to the picosecond on T28,
 # where each routed round's own estimate was 10 to 20 ps off.
 CHAN_ECO_VT_ROUNDS = 1 2
-TOP_ECO_VT_ROUNDS  = 2
+TOP_ECO_VT_ROUNDS  = 2 3
+# The top's last swap round repairs slew as well (flow/eco.tcl): T31's
+# second round left a scan enable net at 461 ps.
+TOP_ECO_VT_SLEW_ROUNDS = 3
 # The top's rounds keep the wires of unchanged nets. Drawn again from the
 # ECO's global routes, every net of T31 routed clean in 21.4 minutes, but
 # its first round's -8.9 ps of setup and +15.0 ps of hold in session read
@@ -415,7 +417,7 @@ TOP_FINAL_INPUTS = constraints/qrr_top.func.sdc $(CLOSING_INPUTS) \
 CLOSING_INPUTS = $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/closing.mk
 
 $(eval $(call closing_stages,chan,$(CHAN_DIR),$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),,,10,$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),ROUTE_ITERATIONS=$(CHAN_ROUTE_ITERATIONS),ECO_REPAIR=$(CHAN_ECO_REPAIR) ECO_SKEW=$(CHAN_ECO_SKEW) ECO_SLEW=$(CHAN_ECO_SLEW) ECO_HOLD=$(CHAN_ECO_HOLD) ECO_SHIFT_ROUNDS=$(CHAN_ECO_SHIFT_ROUNDS) ECO_FULL_REROUTE=1 ECO_VT_ROUNDS="$(CHAN_ECO_VT_ROUNDS)" ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS),$(CHAN_ECO_ROUNDS)))
-$(eval $(call closing_stages,top,$(TOP_DIR),$(TOP_GRT_ENV),$(TOP_CTS_INPUTS),$(CHAN_DIR)/views/qrr_chan.lef,$(CHAN_DIR)/final.gds,12,$(TOP_FINAL_ENV),$(TOP_FINAL_INPUTS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SKEW=$(TOP_ECO_SKEW) ECO_SLEW=$(TOP_ECO_SLEW) ECO_HOLD=$(TOP_ECO_HOLD) ECO_SHIFT_ROUNDS=$(TOP_ECO_SHIFT_ROUNDS) ECO_VT_ROUNDS="$(TOP_ECO_VT_ROUNDS)" ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS) ECO_FULL_REROUTE=$(TOP_ECO_FULL_REROUTE),$(TOP_ECO_ROUNDS)))
+$(eval $(call closing_stages,top,$(TOP_DIR),$(TOP_GRT_ENV),$(TOP_CTS_INPUTS),$(CHAN_DIR)/views/qrr_chan.lef,$(CHAN_DIR)/final.gds,12,$(TOP_FINAL_ENV),$(TOP_FINAL_INPUTS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SKEW=$(TOP_ECO_SKEW) ECO_SLEW=$(TOP_ECO_SLEW) ECO_HOLD=$(TOP_ECO_HOLD) ECO_SHIFT_ROUNDS=$(TOP_ECO_SHIFT_ROUNDS) ECO_VT_ROUNDS="$(TOP_ECO_VT_ROUNDS)" ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS) ECO_FULL_REROUTE=$(TOP_ECO_FULL_REROUTE) ECO_VT_SLEW_ROUNDS="$(TOP_ECO_VT_SLEW_ROUNDS)",$(TOP_ECO_ROUNDS)))
 
 # Views of the top for the chip, one session per corner as for the partition.
 .PHONY: top-views

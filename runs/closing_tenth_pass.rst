@@ -151,4 +151,92 @@ next round's extraction read setup -190.7 ps and hold -114.0 ps, against
 ``g_bank[4].u_bank.rdata[36]_reg`` on a net of 43.6 fF with 570 ps of
 slew. The run was stopped in its second round, and the ECO was run again
 from the routed database with the wires of unchanged nets kept, in two
-rounds, the second of threshold voltage swaps and hold repair.
+rounds, the second of threshold voltage swaps and hold repair. That ECO is
+the one of T31, and its figures are given below.
+
+==============================  ===============================================
+Step                            T31
+==============================  ===============================================
+round 1, routing                1,307 nets, 0 violations in 13.6 min
+round 2, extracted before       setup -13.2 ps (8 ends), hold -11.9 ps
+round 2, in session             five swaps, setup -1.4 ps; 38 hold buffers,
+                                hold +15.0 ps
+round 2, routing                410 nets, 0 violations in 12.2 min
+final report                    setup -6.6 ps (3 ends), hold +1.7 ps
+sign-off                        setup -0.95 ps at one endpoint, hold +11.8 ps
+==============================  ===============================================
+
+``signoff run signoff/qrr_top.toml --record`` on T31 ended with
+``SIGNOFF OPEN qrr_top (not signed off): 26 passed; open: slack, clocks,
+electrical``. The three open items are these:
+
+- slack: setup -0.95 ps at SS from ``g_bank[0].u_bank.add_from_write_reg``
+  to ``write_sum[127]_reg/D``, one endpoint of 24,562. Hold passes in both
+  modes.
+- electrical: 35 scan enable pins over 320 ps at SS, worst 461.6 ps at
+  ``g_bank[2].u_bank.fetch_data[76]_reg/SE``. The net is driven by
+  ``load_slew15871``, a slew buffer of the first ECO round, from the channel
+  between banks 2 and 3 (x = 216 um) to 19 flops east of bank 3's SRAM (x =
+  240 to 254 um), so its route runs round the SRAM (29.6 fF of wire).
+- clocks: port register skew 79.8 ps at SS at
+  ``u_batch_control.status_timeout[3]_reg``, clocked 80 ps before the mean
+  of the 91 port registers (8 of them over 50 ps at every corner). Clock
+  pin slew at TT passes (T28: 389 ps on one leaf).
+
+5. Own checks
+-------------
+
+``make own-checks`` ran on P18 and T31. Its figures are given below against
+those on P16 (partition alone) and T28.
+
+=====================  ==================================  ==================================
+Check                  T28 (on P15)                        T31 (on P18)
+=====================  ==================================  ==================================
+scan-sim, xcheck       pass                                pass
+flat-timing            func setup -26 ps, func hold -11    func setup -5 ps (4 ends), func
+                       ps, shift hold -154 ps              hold -2 ps (1 end), shift hold
+                                                           -157 ps at SS and -136 ps at FF
+                                                           inside ``u_chan1`` (``u_fifo``
+                                                           read word)
+clock-insertion        696.2 ps from the pin, 341.8 ps     643.6 ps from the pin, 260.6 ps
+                       over both levels                    over both levels (182.7 ps at
+                                                           FF), 89.7 ps of sink spread from
+                                                           a partition port
+rx-clock               265.3 ps                            251.2 ps, capture flop skew 38.9
+                                                           ps
+lane-skew              140.4 to 142.6 ps                   60.6 ps in two channels, 60 ps
+                                                           limit
+slvt-share             4.7%                                4.6%
+outline-check          54.9% and 53.2%                     55.0% and 53.0%
+=====================  ==================================  ==================================
+
+6. What stays open
+------------------
+
+- The top's sign-off: one setup endpoint 0.95 ps short, 35 scan enable
+  pins over the slew limit on one net, and the port register skew of
+  79.8 ps at ``u_batch_control.status_timeout[3]_reg``. The first two are
+  the work of a third ECO round of swaps and slew repair on T31's
+  database (``ECO_VT_SLEW_ROUNDS``). The port register skew needs the
+  port registers balanced to their mean, which the ECO's clock delays leave
+  alone.
+- The tree change reaches only leaf nets and the nets that drive leaf
+  buffers. On T31's global route, 22 clock nets still reach a load round an
+  SRAM, among them ``clknet_4_12__leaf_core_clk`` (14 of 15 leaf buffers
+  behind bank 4's SRAM, with 42 to 75 um of detour each). These drive leaf
+  buffers through delay buffers and split buffers, so the height rule of
+  ``flow/tree_sides.tcl`` leaves them out.
+- The global route's hold repair still put two hold buffers on the
+  readout's worst setup path, within its setup margin of 10 ps as it read
+  it, and setup fell from -36.2 to -94.9 ps over the repair.
+- Flat shift hold inside the partitions (-157 ps at ``u_fifo`` read
+  words) is unchanged from T28; the partition alone passes shift hold.
+- The lane delay cell is an ``HB4xp67`` of the RVT flavour, so the lanes'
+  data arrive later than before: the partition's RX setup slack fell from
+  +265.8 ps (P16) to +223.5 ps (P18), and the top's is +220.4 ps (T31).
+- Utilization and cell count are unchanged in kind.
+- The partition's run P18 was built in a second checkout of the
+  repository with its own build folder, by the scripts of c5381b9 and the
+  lane change, and its stages were taken into the project's build folder
+  after their content stamps were checked. A rerun of its ECO stage under
+  a later edit of ``flow/eco.tcl`` reproduced its database byte for byte.

@@ -147,12 +147,23 @@ T29    top     on P16, LVT clock   routed,       -95.1 ps    n/r         n/r    
                split to the end    (own session);
                                    ECO stopped
                                    (2,908 DRC)
+P18    chan    one equal delay     routed, ECO   +12.1 ps    +223.5 ps   0             +4.7 ps   0        0     12,577  2,113      1,348  c5381b9,
+               cell on every       (one hold                                                                                          f96ad76
+               link lane           buffer, full
+                                   reroute),
+                                   signed off
+T31    top     on P18, clock       routed, two   -0.95 ps    +220.4 ps   -0.95 ps      +11.8 ps  0        0     64,636  9,943      5,544  bb9908d
+               nets kept on one    ECO rounds
+               side of an SRAM,    (kept wires),
+               gate copies cut     sign-off run
+               at gaps
 =====  ======  ==================  ============  ==========  ==========  ============  ========  =======  ====  ======  =========  =====  =======
 
 The runs from P11 on are described in ``closing_fifth_pass.rst``,
 T19 to T25 in ``closing_sixth_pass.rst``, T26 and T27 in
 ``closing_seventh_pass.rst``, P15 and T28 in
-``closing_eighth_pass.rst``, and P16 and T29 in ``closing_ninth_pass.rst``. T26 was made from uncommitted scripts (n/c)
+``closing_eighth_pass.rst``, P16 and T29 in ``closing_ninth_pass.rst``, and
+P18 and T31 in ``closing_tenth_pass.rst``. T26 was made from uncommitted scripts (n/c)
 that differ from those of T27 in the ECO's repair settings named there. Their
 hold column is the worse of both modes. The hold buffers of T15 and T16
 are those of the tree stage. P14 is the first run that signs off a level.
@@ -175,5 +186,5 @@ The bench runs that failed on the way are recorded in ``bench_resets.rst``,
 and the project's own checks on bad inputs in ``own_checks.rst``.
 
 The placed layouts of P4 and T14 are ``qrr_chan_place.png`` and
-``qrr_top_place.png``, and the routed layouts of P16 and T28
+``qrr_top_place.png``, and the routed layouts of P18 and T31
 ``qrr_chan_route.png`` and ``qrr_top_route.png``.

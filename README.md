@@ -10,7 +10,7 @@ partition `qrr_chan`, placed four times, and the top `qrr_top` with eight
 bin banks, batch control, the normalizer and the readout. It holds 32 SRAM
 macros.
 
-![Routed top, qrr_top, run T28](runs/qrr_top_route.png)
+![Routed top, qrr_top, run T31](runs/qrr_top_route.png)
 
 The specification is `doc/plan.rst`, the ports and their behaviour are in
 `doc/interface.rst`, and the design review table is `doc/design_review.rst`.
@@ -19,92 +19,78 @@ The specification is `doc/plan.rst`, the ports and their behaviour are in
 
 The design is **not signed off**: the partition is, the top is not.
 
-- The partition `qrr_chan`, run P16, ends **SIGNOFF PASS** (28 checks),
-  with setup +3.0 ps at SS and hold +0.2 ps (shift mode at FF, the worst
-  of both modes and all corners).
-- The top `qrr_top` has no run on the current partition. Its latest
-  sign-off run, T28 (on P15, the partition of the previous pass), ends
-  SIGNOFF OPEN with 25 checks passed and slack, clocks, electrical and
-  levels open: setup -25.5 ps at SS over 15 endpoints, hold -5.1 ps at FF
-  at one input buffer register, 4 clock pins over the slew limit (a leaf
-  of 15 bank valid flags, 399.5 ps at SS), and port register skew 183.1
-  ps at the readout, all in `signoff/pending`. T29, built with this
-  pass's clock tree and ECO changes on P16's views, was stopped in its
-  first ECO round, whose routing ended at 2,908 violations after two
-  stops with DRT-1231 (`runs/closing_ninth_pass.rst`). A `make signoff`
-  from a clean checkout builds the top with these scripts, which have not
-  yet brought a top to sign-off.
+- The partition `qrr_chan`, run P18, ends **SIGNOFF PASS** (28 checks),
+  with setup +12.1 ps at SS and hold +4.7 ps (the worst of both modes and
+  all corners).
+- The top `qrr_top`, run T31 on P18, ends SIGNOFF OPEN with 26 checks
+  passed and three open: setup -0.95 ps at SS at one endpoint of 24,562
+  (hold passes), 35 scan enable pins over the slew limit (461.6 ps on one
+  net from an ECO slew buffer round an SRAM), and port register skew 79.8
+  ps against 50 ps at `u_batch_control.status_timeout[3]_reg`. All three
+  stand in `signoff/pending`.
 
-The partition's figures come from `signoff run --record` on P16, built by
-the scripts of commit 00e2801; the top's from `signoff run --record` on
-T28, built by the scripts of commit 3308bb4 (`runs/closing_eighth_pass.rst`),
-and the own checks that read the routed top ran on T28. Both sign-off
-runs' figures are in `runs/signoff.csv`. The runs of this pass are
-recorded in `runs/closing_ninth_pass.rst`. Rows that name P14 or T27
-(`runs/closing_fifth_pass.rst`, `runs/closing_seventh_pass.rst`) come
-from the RTL before the RX FIFO change of 2026-12-25 (a design bug,
-below). The SRAM views are typical-only, so every figure that rests on
-them is an estimate. The RTL was frozen at commit 2f1fa1e
-(`runs/rtl_freeze.rst`); the one change after it, the RX FIFO's overflow
-report, is listed there.
+The partition's figures come from `signoff run --record` on P18, built by
+the scripts of commit c5381b9 with the lane change of commit f96ad76 (the
+later scripts reproduce its stages, `runs/closing_tenth_pass.rst`); the
+top's from `signoff run --record` on T31, built by the scripts of commit
+bb9908d, and the own checks that read the routed top ran on T31. Both
+sign-off runs' figures are in `runs/signoff.csv`. The runs of this pass
+are recorded in `runs/closing_tenth_pass.rst`. The SRAM views are
+typical-only, so every figure that rests on them is an estimate. The RTL
+was frozen at commit 2f1fa1e (`runs/rtl_freeze.rst`); the one change after
+it, the RX FIFO's overflow report, is listed there.
 
 The targets against the measured results are given below.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | Sustained rate, four links | at least 2.0 updates per cycle | 2.025 at `FLUSH_DEPTH` 4, 8 and 16 (bench `workload`, no overflow) | met |
-| `core_clk` setup, partition | 1.0 GHz | +3.0 ps at SS, routed and extracted (P16 sign-off) | met |
-| `core_clk` setup, top | 1.0 GHz | -25.5 ps at SS over 15 endpoints, routed, mended and extracted (T28); -33.7 ps over 23 on the RTL before the change (T27) | open |
-| RX clocks setup | 500 MHz, link window 320 ps | partition met in sign-off (P16), top +281.7 ps (T28, final report) | met |
-| Hold, SS and FF | 8 ps uncertainty | partition +0.2 ps, both modes (P16 sign-off); top -5.1 ps at FF at one endpoint in both modes (T28) | open |
-| Clock pin slew and port register skew | 60 ps at TT, 50 ps | partition pass (P16); top 389.4 ps at TT on one leaf (23 pins) and 183.1 ps at the readout's `spare_valid_reg` (T28); T27 passed | open |
-| `core_clk` insertion and skew | 590 ps pin, 350 ps port, 100 ps skew | 696.2 ps from the pin, 289.2 ps from a partition port with 95.8 ps of sink spread there, 341.8 ps over both levels (`clock-insertion`, T28) | open |
-| RX insertion and skew | 200 ps, 80 ps | 265.3 ps, 59.2 ps (`rx-clock`, T28) | open |
-| Lane spread | 60 ps | partition alone 144.8 ps at SS (`lane-skew` with `CHECK_LEVEL=qrr_chan`, P16: delay cells on 16 lanes from the shift-mode repair; 43.9 ps on the trial P17a with the lanes' shift minimum at 320 ps, which the locked limits do not allow); 140.4 to 142.6 ps at SS in the channels of the top (T28, on P15) | open |
-| SLVT share | at most 32% | 4.7% over the hierarchy, 2.5% partition, 6.3% top (`slvt-share`, T28) | met |
-| Utilization | partition 54%, top 52% | partition 54.9%, top 53.2% (`outline-check`, T28) | open |
+| `core_clk` setup, partition | 1.0 GHz | +12.1 ps at SS, routed and extracted (P18 sign-off) | met |
+| `core_clk` setup, top | 1.0 GHz | -0.95 ps at SS at one endpoint (T31 sign-off; T28 -25.5 ps over 15) | open |
+| RX clocks setup | 500 MHz, link window 320 ps | partition met in sign-off (P18), top +220.4 ps (T31, final report) | met |
+| Hold, SS and FF | 8 ps uncertainty | partition +4.7 ps (P18 sign-off); top +11.8 ps (T31 sign-off), both modes | met |
+| Clock pin slew and port register skew | 60 ps at TT, 50 ps | clock pin slew passes at both levels (P18, T31); port register skew 79.8 ps at SS at `u_batch_control.status_timeout[3]_reg` (T31; T28 183.1 ps) | open |
+| Data slew | 320 ps | partition pass (P18); top 35 scan enable pins, worst 461.6 ps at SS (T31) | open |
+| `core_clk` insertion and skew | 590 ps pin, 350 ps port, 100 ps skew | 643.6 ps from the pin, 282.9 ps from a partition port with 89.7 ps of sink spread there, 260.6 ps over both levels at SS (`clock-insertion`, T31; T28 696.2 and 341.8 ps) | open |
+| RX insertion and skew | 200 ps, 80 ps | 251.2 ps to the capture flops, domain skew 62.0 ps, capture flop skew 38.9 ps against a 30 ps share (`rx-clock`, T31 at SS; T28 265.3 ps) | open |
+| Lane spread | 60 ps | 60.6 ps at SS in two channels of the top (`lane-skew`, T31; T28 140.4 ps); partition alone 58.4 ps (P18; P16 144.8 ps) | open |
+| SLVT share | at most 32% | 4.6% over the hierarchy, 2.4% partition, 6.4% top (`slvt-share`, T31) | met |
+| Utilization | partition 54%, top 52% | partition 55.0%, top 53.0% (`outline-check`, T31) | open |
 | Channels between partitions | at most 12 um | 10.8 um | met |
 | Outline | about 2.5:1 | 553.6 x 222.2 um (2.49:1) | met |
-| Static IR drop | 1% partition, 2% top | pass at both levels (P16, T28 sign-off) | met |
-| Cells | about 98,000 | 4 x 12,551 (P16) + 66,167 (T28) = 116,371 | open |
-| Coverage | 90% lines and branches | 100% and 100% at both levels (P16, T28 sign-off) | met |
-| Bench runs | every run passes on the RTL and both netlists | 11 of 11 on the RTL and in `gatesim` on both levels' final netlists (P16, T28 sign-off) | met |
+| Static IR drop | 1% partition, 2% top | pass at both levels (P18, T31 sign-off) | met |
+| Cells | about 98,000 | 4 x 12,577 (P18) + 64,636 (T31) = 114,944 | open |
+| Coverage | 90% lines and branches | 100% and 100% at both levels (P18, T31 sign-off) | met |
+| Bench runs | every run passes on the RTL and both netlists | every run on the RTL and in `gatesim` on both levels' final netlists (P18, T31 sign-off) | met |
+| Flat timing | both modes, SS and FF | function setup -5 ps at `rdo_tdata[29]` (4 endpoints), function hold -2 ps at one input buffer register, shift hold -157 ps inside `u_chan1` at `u_fifo.rd_word` (`flat-timing`, T31) | open |
 
 Every miss stands in `signoff/pending` with its figure.
 
 What is closed: the specification and review table (each finding names
 the run that covers it), the reference model, the two Murphi models (`make
 model`), the RTL of both levels (frozen, with one change since), the
-self-checking testbench (eleven runs, all of which pass on the RTL and on
-both final netlists, with 100% line and branch coverage), the formal
-checks of four mutation survivors (`make formal`), the mutation check at
-both levels (partition 93% of all and 100% of control mutants, top 97% and
-95%), the constraints of both levels in both modes, the clock-domain
-crossing schemes, the four-state Icarus run (`make xcheck`), the flow
-of both levels to GDS, and the partition, signed off on P16. `make
-handoff-chan` collects the partition's views (made from P16); the top's
-hand-off was last made from T28. The integration notes are
+self-checking testbench (all runs pass on the RTL and on both final
+netlists, with 100% line and branch coverage), the formal checks of four
+mutation survivors (`make formal`), the mutation check at both levels, the
+constraints of both levels in both modes, the clock-domain crossing
+schemes, the four-state Icarus run (`make xcheck`), the flow of both
+levels to GDS, and the partition, signed off on P18. `make handoff-chan`
+collects the partition's views (made from P18), and `make handoff-top`
+the top's (made from T31). The integration notes are
 `doc/integration.rst`.
 
-What is open: the whole top. T28 (on P15) misses setup, one hold
-endpoint, one clock leaf's slew, the readout's port register skew, the
-insertion from the pin and the skew over both levels, the RX insertion,
-the lane spread, utilization and the cell count. This pass changed the
-flow for most of them (clock leaves split to the end, port register
-groups kept out of the ECO's clock delays, LVT clock gates, a third ECO
-round of swaps), but T29 did not get past its first ECO round, so none of
-it is proven at sign-off. T29's global route repaired hold on a clock
-skew estimate that its routed database does not show (161 ps between two
-leaves at FF, 12 ps once extracted), and put hold buffers on setup paths
-(`runs/closing_ninth_pass.rst`). At the partition, the lane spread
-(144.8 ps on P16) has a found cause: the shift constraints give the quiet
-link lanes a minimum input delay of 0, and the tree stage's shift repair
-put a delay cell on 16 lanes. A trial with the functional 320 ps (P17a)
-read 43.9 ps, but the locked limits hold that minimum at 0 in shift mode
-(its early sign-off failed the sdc check), so the change was taken back.
-The lanes must keep their shift hold and get one equal delay each, which
-was not tried. The RX
-insertion from the top's pin remains to be measured on a top.
+What is open: the top's sign-off (one endpoint 0.95 ps short, one scan
+enable net over the slew limit, and the port register skew), and the own
+checks of clock insertion and skew, RX insertion, lane spread (0.6 ps
+over), flat timing, utilization and the cell count. This pass found the
+cause of the top's hold misses at global route: clock nets that the tree
+builder drove from the far side of an SRAM (83 on T29's tree). Their
+loads now get a driver on their side, and the top's global route went
+from -197.9 ps over 791 endpoints (T29) to -94.9 ps over 77. The lane
+spread had its cause in the shift-mode repair, which put a delay cell on
+16 of 21 lanes; every lane now takes one equal cell. A third ECO round of
+swaps and slew repair on T31's database is the next step for its setup
+and slew misses (`runs/closing_tenth_pass.rst`).
 
 The partition's RTL had a design bug, found by the bench run
 `overflow_reset` while settling mutation survivor 90: a word dropped at a
@@ -123,9 +109,9 @@ bank's bypass add is 46 bits, not 47, by the word-growth rule; the RX FIFO is
 
 ## Release
 
-Release 1.0 is not made. It waits for both levels signed off on the RTL
-with the RX FIFO change (P15 and T28 are open), and then for a `make
-signoff` from a clean checkout whose figures are those of this README.
+Release 1.0 is not made. It waits for the top's sign-off (T31 is open),
+and then for a `make signoff` from a clean checkout whose figures are
+those of this README.
 
 ## Tools
 
