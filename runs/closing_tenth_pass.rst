@@ -183,11 +183,39 @@ electrical``. The three open items are these:
   of the 91 port registers (8 of them over 50 ps at every corner). Clock
   pin slew at TT passes (T28: 389 ps on one leaf).
 
+T32 is T31 with a third ECO round, of threshold voltage swaps and slew
+repair (``ECO_VT_SLEW_ROUNDS``), added to the flow after T31's sign-off.
+The round was run with the flow's own round command on T31's second-round
+database, copied to the second round's name, after the stage's content
+stamp was renewed for the new settings; a build from a clean folder runs
+all three rounds itself, which was not done in this pass. Its figures are
+given below.
+
+==============================  ===============================================
+Step                            T32
+==============================  ===============================================
+round 3, extracted before       setup -1.0 ps, hold +11.8 ps (sign-off of T31:
+                                -0.95 ps and +11.8 ps)
+round 3, in session             12 slew violations, 5 buffers on 8 nets; no
+                                swap found, setup -1.4 ps; 9 hold buffers
+round 3, routing                63 nets, 0 violations in 13.2 min
+sign-off                        setup -0.95 ps at the same endpoint, hold +11.1
+                                ps; 12 pins over the slew limit, worst 343.1
+                                ps at SS at ``wire9106/A``; port register
+                                skew 79.3 ps
+==============================  ===============================================
+
+``signoff run signoff/qrr_top.toml --record`` on T32 ended with
+``SIGNOFF OPEN qrr_top (not signed off): 26 passed; open: slack, clocks,
+electrical``.
+
 5. Own checks
 -------------
 
-``make own-checks`` ran on P18 and T31. Its figures are given below against
-those on P16 (partition alone) and T28.
+``make own-checks`` ran on P18 with T31 and again with T32. Its figures are
+given below against those on T28. T32 differs from T31 in flat timing
+only: function setup -8 ps at ``rdo_tdata[29]`` (5 endpoints), function
+hold -3 ps, and 643.9 ps of insertion with 260.9 ps of skew.
 
 =====================  ==================================  ==================================
 Check                  T28 (on P15)                        T31 (on P18)
@@ -213,13 +241,12 @@ outline-check          54.9% and 53.2%                     55.0% and 53.0%
 6. What stays open
 ------------------
 
-- The top's sign-off: one setup endpoint 0.95 ps short, 35 scan enable
-  pins over the slew limit on one net, and the port register skew of
-  79.8 ps at ``u_batch_control.status_timeout[3]_reg``. The first two are
-  the work of a third ECO round of swaps and slew repair on T31's
-  database (``ECO_VT_SLEW_ROUNDS``). The port register skew needs the
-  port registers balanced to their mean, which the ECO's clock delays leave
-  alone.
+- The top's sign-off (T32): one setup endpoint 0.95 ps short, which the
+  swap round could not mend; 12 pins over the slew limit by up to 23 ps,
+  which the slew round's session read within its margin; and the port
+  register skew of 79.3 ps at ``u_batch_control.status_timeout[3]_reg``,
+  which needs the port registers balanced to their mean, since the ECO's
+  clock delays leave them alone.
 - The tree change reaches only leaf nets and the nets that drive leaf
   buffers. On T31's global route, 22 clock nets still reach a load round an
   SRAM, among them ``clknet_4_12__leaf_core_clk`` (14 of 15 leaf buffers

@@ -157,13 +157,16 @@ T31    top     on P18, clock       routed, two   -0.95 ps    +220.4 ps   -0.95 p
                side of an SRAM,    (kept wires),
                gate copies cut     sign-off run
                at gaps
+T32    top     T31 with a third    routed, three -0.95 ps    met         -0.95 ps      +11.1 ps  0        0     64,655  9,945      5,554  24422fb
+               ECO round, swaps    ECO rounds,
+               and slew repair     sign-off run
 =====  ======  ==================  ============  ==========  ==========  ============  ========  =======  ====  ======  =========  =====  =======
 
 The runs from P11 on are described in ``closing_fifth_pass.rst``,
 T19 to T25 in ``closing_sixth_pass.rst``, T26 and T27 in
 ``closing_seventh_pass.rst``, P15 and T28 in
 ``closing_eighth_pass.rst``, P16 and T29 in ``closing_ninth_pass.rst``, and
-P18 and T31 in ``closing_tenth_pass.rst``. T26 was made from uncommitted scripts (n/c)
+P18, T31 and T32 in ``closing_tenth_pass.rst``. T26 was made from uncommitted scripts (n/c)
 that differ from those of T27 in the ECO's repair settings named there. Their
 hold column is the worse of both modes. The hold buffers of T15 and T16
 are those of the tree stage. P14 is the first run that signs off a level.
@@ -186,5 +189,5 @@ The bench runs that failed on the way are recorded in ``bench_resets.rst``,
 and the project's own checks on bad inputs in ``own_checks.rst``.
 
 The placed layouts of P4 and T14 are ``qrr_chan_place.png`` and
-``qrr_top_place.png``, and the routed layouts of P18 and T31
+``qrr_top_place.png``, and the routed layouts of P18 and T32
 ``qrr_chan_route.png`` and ``qrr_top_route.png``.
