@@ -28,6 +28,11 @@ set eco_shift [expr {[info exists ::env(ECO_SHIFT_ROUNDS)] && $eco_round in $::e
 # reads sign-off's slack to the picosecond (T28: -25.5 ps setup, -5.1 ps
 # hold).
 set eco_vt [expr {[info exists ::env(ECO_VT_ROUNDS)] && $eco_round in $::env(ECO_VT_ROUNDS)}]
+# A round named in ECO_PORT_ROUNDS clocks early port registers later
+# (flow/port_skew.tcl), and one named in ECO_FLOP_VT_ROUNDS swaps the
+# threshold voltage of flops that launch setup misses (below).
+set eco_port [expr {[info exists ::env(ECO_PORT_ROUNDS)] && $eco_round in $::env(ECO_PORT_ROUNDS)}]
+set eco_flop_vt [expr {[info exists ::env(ECO_FLOP_VT_ROUNDS)] && $eco_round in $::env(ECO_FLOP_VT_ROUNDS)}]
 # The repair step reads the extracted parasitics ahead of the constraints,
 # as sign-off does, so that the registers that the constraints take as the
 # clock's mean arrival (at_mean_arrival) are those of sign-off. Read after
@@ -73,6 +78,120 @@ if {$level eq "qrr_top" && !$eco_shift} {
   set_output_delay {*}[at_mean_arrival core_clk] -min 0 -add_delay $link_scan_outputs
 }
 
+# Flops are kept out of repair (SDF* is in DONT_USE_CELLS, for the scan
+# swap), so no swap round can make a launching flop faster: T31 and T32
+# ended 0.95 ps short at one endpoint whose path was SLVT from the flop's
+# output on, launched by an LVT flop. A flop that launches a path short of
+# the swap margin is swapped to the SLVT flavour of its master, which has
+# the same footprint and pins, where the hold slack of every path that it
+# launches, at the fast corner, keeps ECO_FLOP_VT_HOLD_PS.
+proc flop_vt_swaps {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  # The misses are read before any swap: a swap updates the timing graph,
+  # and path ends found before it are no longer valid (reading one crashed
+  # the session).
+  set misses {}
+  foreach end [find_timing_paths -path_delay max -slack_max 5 -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_property $end startpoint]
+    if {[get_property $start is_port]} {
+      continue
+    }
+    lappend misses [list [[sta::sta_to_db_inst [get_cells -of_objects $start]] getName] \
+      [get_property $end slack] [get_full_name [get_property $end endpoint]]]
+  }
+  set swapped {}
+  set kept 0
+  foreach miss $misses {
+    lassign $miss name setup endpoint
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $swapped $name] >= 0 || ![regexp {^(SDF|DFF)\S*_ASAP7_75t_(L|R)$} $master]} {
+      continue
+    }
+    regsub {_(L|R)$} $master {_SL} faster
+    set faster_master [$db findMaster $faster]
+    if {$faster_master eq "NULL"} {
+      continue
+    }
+    set hold 1e9
+    foreach launched [find_timing_paths -path_delay min -from [get_cells $name] -group_path_count 1] {
+      set hold [get_property $launched slack]
+    }
+    if {$hold < $::env(ECO_FLOP_VT_HOLD_PS)} {
+      puts [format "eco: flop %s kept at %s, launched hold %.1f ps" $name $master $hold]
+      incr kept
+      continue
+    }
+    $inst swapMaster $faster_master
+    lappend swapped $name
+    puts [format "eco: flop %s %s -> %s, setup %.1f ps at %s, launched hold %.1f ps" \
+      $name $master $faster $setup $endpoint $hold]
+  }
+  puts [format "eco: %d flops swapped, %d kept, setup now %.1f ps" [llength $swapped] $kept [sta::worst_slack -max]]
+}
+
+# Loads over the slew limit on the extracted parasitics get a buffer of
+# their own, placed among them. repair_design times each net on the ECO's
+# global route, which for a net that the router drew round its loads is
+# shorter than the wire: T33's fourth round read no miss on net8889, whose
+# 16 scan enable loads span 33 um and read up to 343 ps at SS once
+# extracted (114.8 ps at its driver, a BUFx5), and it was left as it was.
+# Only the loads over the limit move; the net's driver keeps the others
+# and the new buffer's input.
+proc split_slew_loads {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ECO_SLEW_SPLIT_BUFFER)]
+  if {$master eq "NULL"} {
+    utl::error FLW 24 "eco: no master $::env(ECO_SLEW_SPLIT_BUFFER)"
+  }
+  set file $::out_dir/$::eco_output.slew.rpt
+  report_check_types -max_slew -violators -digits 1 > $file
+  set stream [open $file]
+  set report [read $stream]
+  close $stream
+  set loads [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]]
+    if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict lappend loads [$net getName] $iterm
+  }
+  set index 0
+  dict for {name iterms} $loads {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    while {[$block findInst slew_split_$index] ne "NULL" || [$block findNet slew_split_net_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master slew_split_$index]
+    $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block slew_split_net_$index]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect [$block findNet $name]
+    [$buffer findITerm Y] connect $net
+    puts "eco: [llength $iterms] loads of $name over the slew limit moved to [$buffer getName]"
+  }
+  puts "eco: [dict size $loads] nets split for slew"
+}
+
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
@@ -115,7 +234,8 @@ set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 # A threshold voltage round also works on setup within its margin.
 set hold_floor [expr {$eco_shift ? $::env(ECO_SHIFT_HOLD_MARGIN_PS) : 0}]
 set setup_floor [expr {$eco_vt ? 5.0 : 0.0}]
-if {($worst_setup >= $setup_floor && $worst_hold >= $hold_floor) || !$repair} {
+set eco_split [expr {[info exists ::env(ECO_SLEW_SPLIT_ROUNDS)] && $eco_round in $::env(ECO_SLEW_SPLIT_ROUNDS)}]
+if {($worst_setup >= $setup_floor && $worst_hold >= $hold_floor && !$eco_port && !$eco_split) || !$repair} {
   puts "eco: nothing repaired"
   write_db $out_dir/$eco_output.odb
   exit
@@ -163,6 +283,9 @@ if {$eco_shift || $eco_vt} {
 if {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW)} {
   source $::env(FLOW_DIR)/skew.tcl
 }
+if {$eco_port} {
+  source $::env(FLOW_DIR)/port_skew.tcl
+}
 # The hold buffers are let in for the hold repair only. Open to the slew
 # repair of the second round, they drove long nets with 255 ps of slew
 # (HB1xp67 at g_bank[4].u_bank.rdata[48]) and that path missed by 43.7 ps
@@ -186,6 +309,9 @@ if {$eco_vt && !([info exists ::env(ECO_VT_SLEW_ROUNDS)] && $eco_round in $::env
 }
 if {$eco_slew} {
   repair_design -slew_margin 15
+  if {$eco_split} {
+    split_slew_loads
+  }
 }
 
 # In the second round, on nine endpoints at most 26.5 ps short, the repair
@@ -198,6 +324,9 @@ if {$eco_shift} {
   # than on the extracted parasitics, so the swaps keep a margin (P16: one
   # swap, +3.1 ps here, -1.9 ps once extracted).
   repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -max_passes 8
+  if {$eco_flop_vt} {
+    flop_vt_swaps
+  }
 } elseif {$eco_input eq "route"} {
   repair_timing -setup -repair_tns 100 -max_passes 8
 } else {

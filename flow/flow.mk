@@ -316,7 +316,7 @@ $(2)/route.odb: $(2)/route.hash
 	$(3) $(CLOSING_ENV) $(10) $(ROUTE_RUN) $(7) -log $(2)/route.log $(FLOW_DIR)/route.tcl
 
 $(2)/eco.hash: $(2)/route.odb FORCE
-	$$(call stamp,$$@,$$< $(9) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/skew.tcl,$(8) $(CLOSING_ENV) $(10) $(11) ECO_ROUNDS=$(12))
+	$$(call stamp,$$@,$$< $(9) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/skew.tcl $(FLOW_DIR)/port_skew.tcl,$(8) $(CLOSING_ENV) $(10) $(11) ECO_ROUNDS=$(12))
 
 $(2)/eco.odb: $(2)/eco.hash
 	for round in $$$$(seq 1 $(12)); do \
@@ -378,7 +378,7 @@ TOP_ECO_SLEW    = 1
 CHAN_ECO_HOLD   = 0
 TOP_ECO_HOLD    = 1
 CHAN_ECO_ROUNDS = 3
-TOP_ECO_ROUNDS  = 3
+TOP_ECO_ROUNDS  = 5
 # Rounds that mend shift-mode hold only, on the shift constraints, to this
 # margin. The partition's third round is one (P16: -0.3 ps at FF from
 # scan_in[0] after the two rounds of swaps). Its buffers are routed with
@@ -397,10 +397,27 @@ ECO_SHIFT_HOLD_MARGIN_PS = 20
 # round before, which gave sign-off's slack to the picosecond on T28,
 # where each routed round's own estimate was 10 to 20 ps off.
 CHAN_ECO_VT_ROUNDS = 1 2
-TOP_ECO_VT_ROUNDS  = 2 3
-# The top's last swap round repairs slew as well (flow/eco.tcl): T31's
-# second round left a scan enable net at 461 ps.
-TOP_ECO_VT_SLEW_ROUNDS = 3
+TOP_ECO_VT_ROUNDS  = 2 3 4 5
+# The top's last three swap rounds repair slew as well (flow/eco.tcl):
+# T31's second round left a scan enable net at 461 ps, and T32's third
+# round one at 343 ps, which the fourth round's repair, timing the net on
+# its global route, did not see. The fifth round moves the loads over the
+# limit on the extracted parasitics to a buffer of their own.
+TOP_ECO_VT_SLEW_ROUNDS = 3 4 5
+TOP_ECO_SLEW_SPLIT_ROUNDS = 5
+ECO_SLEW_SPLIT_BUFFER  = BUFx4f_ASAP7_75t_R
+# The top's fourth round also clocks the early port registers later
+# (flow/port_skew.tcl; T32: eight status and readout state registers 74 to
+# 79 ps before the mean, against 50 ps), one small buffer at a time, to
+# within PORT_SKEW_MARGIN_PS of the bar, and swaps the flops that launch
+# setup misses to SLVT where their launched hold keeps ECO_FLOP_VT_HOLD_PS
+# (T32: -0.95 ps at one endpoint, an SLVT path from an LVT flop).
+TOP_ECO_PORT_ROUNDS    = 4
+TOP_ECO_FLOP_VT_ROUNDS = 4
+PORT_SKEW_BUFFER    = BUFx2_ASAP7_75t_L
+PORT_SKEW_MARGIN_PS = 15
+PORT_SKEW_GROUP_UM  = 30
+ECO_FLOP_VT_HOLD_PS = 30
 # The top's rounds keep the wires of unchanged nets. Drawn again from the
 # ECO's global routes, every net of T31 routed clean in 21.4 minutes, but
 # its first round's -8.9 ps of setup and +15.0 ps of hold in session read
@@ -417,7 +434,7 @@ TOP_FINAL_INPUTS = constraints/qrr_top.func.sdc $(CLOSING_INPUTS) \
 CLOSING_INPUTS = $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/closing.mk
 
 $(eval $(call closing_stages,chan,$(CHAN_DIR),$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),,,10,$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),ROUTE_ITERATIONS=$(CHAN_ROUTE_ITERATIONS),ECO_REPAIR=$(CHAN_ECO_REPAIR) ECO_SKEW=$(CHAN_ECO_SKEW) ECO_SLEW=$(CHAN_ECO_SLEW) ECO_HOLD=$(CHAN_ECO_HOLD) ECO_SHIFT_ROUNDS=$(CHAN_ECO_SHIFT_ROUNDS) ECO_FULL_REROUTE=1 ECO_VT_ROUNDS="$(CHAN_ECO_VT_ROUNDS)" ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS),$(CHAN_ECO_ROUNDS)))
-$(eval $(call closing_stages,top,$(TOP_DIR),$(TOP_GRT_ENV),$(TOP_CTS_INPUTS),$(CHAN_DIR)/views/qrr_chan.lef,$(CHAN_DIR)/final.gds,12,$(TOP_FINAL_ENV),$(TOP_FINAL_INPUTS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SKEW=$(TOP_ECO_SKEW) ECO_SLEW=$(TOP_ECO_SLEW) ECO_HOLD=$(TOP_ECO_HOLD) ECO_SHIFT_ROUNDS=$(TOP_ECO_SHIFT_ROUNDS) ECO_VT_ROUNDS="$(TOP_ECO_VT_ROUNDS)" ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS) ECO_FULL_REROUTE=$(TOP_ECO_FULL_REROUTE) ECO_VT_SLEW_ROUNDS="$(TOP_ECO_VT_SLEW_ROUNDS)",$(TOP_ECO_ROUNDS)))
+$(eval $(call closing_stages,top,$(TOP_DIR),$(TOP_GRT_ENV),$(TOP_CTS_INPUTS),$(CHAN_DIR)/views/qrr_chan.lef,$(CHAN_DIR)/final.gds,12,$(TOP_FINAL_ENV),$(TOP_FINAL_INPUTS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SKEW=$(TOP_ECO_SKEW) ECO_SLEW=$(TOP_ECO_SLEW) ECO_HOLD=$(TOP_ECO_HOLD) ECO_SHIFT_ROUNDS=$(TOP_ECO_SHIFT_ROUNDS) ECO_VT_ROUNDS="$(TOP_ECO_VT_ROUNDS)" ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS) ECO_FULL_REROUTE=$(TOP_ECO_FULL_REROUTE) ECO_VT_SLEW_ROUNDS="$(TOP_ECO_VT_SLEW_ROUNDS)" ECO_PORT_ROUNDS="$(TOP_ECO_PORT_ROUNDS)" ECO_FLOP_VT_ROUNDS="$(TOP_ECO_FLOP_VT_ROUNDS)" PORT_SKEW_BUFFER=$(PORT_SKEW_BUFFER) PORT_SKEW_MARGIN_PS=$(PORT_SKEW_MARGIN_PS) PORT_SKEW_GROUP_UM=$(PORT_SKEW_GROUP_UM) ECO_FLOP_VT_HOLD_PS=$(ECO_FLOP_VT_HOLD_PS) ECO_SLEW_SPLIT_ROUNDS="$(TOP_ECO_SLEW_SPLIT_ROUNDS)" ECO_SLEW_SPLIT_BUFFER=$(ECO_SLEW_SPLIT_BUFFER),$(TOP_ECO_ROUNDS)))
 
 # Views of the top for the chip, one session per corner as for the partition.
 .PHONY: top-views
