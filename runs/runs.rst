@@ -142,31 +142,42 @@ P16    chan    capture leaf,       routed, ECO   +3.0 ps     +265.8 ps   0      
                ECO rounds          buffer, full
                                    reroute),
                                    signed off
-T29    top     on P16, LVT clock   routed,       -95.1 ps    n/r         n/r           -177.6 ps 0        0     n/r     n/r        n/r    00e2801
+T29    top     on P16, LVT clock   routed,       -95.1 ps    n/r         n/r           -177.6ps  0        0     n/r     n/r        n/r    00e2801
                gates, leaves       extracted
-               split to the end    (own session);
+               split to the end    (own
+                                   session);
                                    ECO stopped
                                    (2,908 DRC)
 P18    chan    one equal delay     routed, ECO   +12.1 ps    +223.5 ps   0             +4.7 ps   0        0     12,577  2,113      1,348  c5381b9,
-               cell on every       (one hold                                                                                          f96ad76
+               cell on every       (one hold                                                                                              f96ad76
                link lane           buffer, full
                                    reroute),
                                    signed off
 T31    top     on P18, clock       routed, two   -0.95 ps    +220.4 ps   -0.95 ps      +11.8 ps  0        0     64,636  9,943      5,544  bb9908d
                nets kept on one    ECO rounds
-               side of an SRAM,    (kept wires),
+               side of an SRAM,    (kept
+                                   wires),
                gate copies cut     sign-off run
                at gaps
-T32    top     T31 with a third    routed, three -0.95 ps    met         -0.95 ps      +11.1 ps  0        0     64,655  9,945      5,554  24422fb
-               ECO round, swaps    ECO rounds,
-               and slew repair     sign-off run
+T32    top     T31 with a third    routed,       -0.95 ps    met         -0.95 ps      +11.1 ps  0        0     64,655  9,945      5,554  24422fb
+               ECO round, swaps    three ECO
+               and slew repair     rounds,
+                                   sign-off run
+T33    top     T32 with a fourth   routed, four  +4.5 ps     met         0             -1.4 ps   0        0     64,660  9,945      n/r    5b5a4e8
+               ECO round, port     ECO rounds,
+               register clocks     sign-off run
+               and a flop swap
+T34    top     T33 with a fifth    routed, five  +5.2 ps     met         0             +11.1 ps  0        0     64,662  9,946      5,556  5b5a4e8
+               ECO round, swaps,   ECO rounds,
+               slew and hold       sign-off run
 =====  ======  ==================  ============  ==========  ==========  ============  ========  =======  ====  ======  =========  =====  =======
 
 The runs from P11 on are described in ``closing_fifth_pass.rst``,
 T19 to T25 in ``closing_sixth_pass.rst``, T26 and T27 in
 ``closing_seventh_pass.rst``, P15 and T28 in
 ``closing_eighth_pass.rst``, P16 and T29 in ``closing_ninth_pass.rst``, and
-P18, T31 and T32 in ``closing_tenth_pass.rst``. T26 was made from uncommitted scripts (n/c)
+P18, T31 and T32 in ``closing_tenth_pass.rst``, and T33 and T34 in
+``closing_eleventh_pass.rst``. T26 was made from uncommitted scripts (n/c)
 that differ from those of T27 in the ECO's repair settings named there. Their
 hold column is the worse of both modes. The hold buffers of T15 and T16
 are those of the tree stage. P14 is the first run that signs off a level.

@@ -14,16 +14,16 @@ qrr_chan,synth_cells,10050
 qrr_chan,timed_endpoints,13876
 qrr_chan,wire_length_um,109887
 qrr_top,bench_updates_per_cycle,2.025
-qrr_top,cell_area_um2,9944.86
+qrr_top,cell_area_um2,9945.62
 qrr_top,core_area_um2,122181
 qrr_top,die_area_um2,123017
 qrr_top,excepted_endpoints,40
 qrr_top,exceptions,6
-qrr_top,hold_slack_ns,0.011067
+qrr_top,hold_slack_ns,0.011074
 qrr_top,max_delays_ns,1
 qrr_top,period_ns,1
-qrr_top,power_mw,208.871
-qrr_top,setup_slack_ns,-0.00095
+qrr_top,power_mw,208.877
+qrr_top,setup_slack_ns,0.005223
 qrr_top,synth_cells,48769
 qrr_top,timed_endpoints,49324
-qrr_top,wire_length_um,896480
+qrr_top,wire_length_um,896537

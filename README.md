@@ -10,35 +10,36 @@ partition `qrr_chan`, placed four times, and the top `qrr_top` with eight
 bin banks, batch control, the normalizer and the readout. It holds 32 SRAM
 macros.
 
-![Routed top, qrr_top, run T32](runs/qrr_top_route.png)
+![Routed top, qrr_top, run T34](runs/qrr_top_route.png)
 
 The specification is `doc/plan.rst`, the ports and their behaviour are in
 `doc/interface.rst`, and the design review table is `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**: the partition is, the top is not.
+Both levels end **SIGNOFF PASS** in `signoff run`; the design is not
+released: five of the project's own checks still miss their targets
+(below), and the clean-checkout run of release 1.0 has not been made.
 
 - The partition `qrr_chan`, run P18, ends **SIGNOFF PASS** (28 checks),
   with setup +12.1 ps at SS and hold +4.7 ps (the worst of both modes and
   all corners).
-- The top `qrr_top`, run T32 on P18, ends SIGNOFF OPEN with 26 checks
-  passed and three open: setup -0.95 ps at SS at one endpoint of 24,562
-  (hold passes, +11.1 ps), 12 pins over the slew limit (worst 343.1 ps at
-  SS), and port register skew 79.3 ps against 50 ps at
-  `u_batch_control.status_timeout[3]_reg`. All three stand in
-  `signoff/pending`. T32 is T31 with a third ECO round of swaps and slew
-  repair; T31 left the same setup endpoint and 35 scan enable pins at up
-  to 461.6 ps.
+- The top `qrr_top`, run T34 on P18, ends **SIGNOFF PASS** (29
+  checks), with setup +5.2 ps at SS and hold +11.1 ps, port register skew
+  40.8 ps against 50 ps, and no pin over the slew limit. T34 is T32 with
+  two more ECO rounds: the fourth clocks eight early port registers later
+  and swaps one launching flop to SLVT, the fifth mends slew and hold
+  (`runs/closing_eleventh_pass.rst`).
 
 The partition's figures come from `signoff run --record` on P18, built by
 the scripts of commit c5381b9 with the lane change of commit f96ad76 (the
 later scripts reproduce its stages, `runs/closing_tenth_pass.rst`); the
-top's from `signoff run --record` on T32, built by the scripts of commit
-24422fb (its third ECO round run on T31's database, built by bb9908d),
-and the own checks that read the routed top ran on T32. Both
-sign-off runs' figures are in `runs/signoff.csv`. The runs of this pass
-are recorded in `runs/closing_tenth_pass.rst`. The SRAM views are
+top's from `signoff run --record` on T34, built by the scripts of commit
+5b5a4e8. T34's fourth and fifth ECO rounds were run by hand with the
+flow's own round commands on T32's database (built by 24422fb); a build
+of the whole ECO stage by make from the routed database has not yet been
+compared with it. The own checks that read the routed top ran on T34. Both
+sign-off runs' figures are in `runs/signoff.csv`. The SRAM views are
 typical-only, so every figure that rests on them is an estimate. The RTL
 was frozen at commit 2f1fa1e (`runs/rtl_freeze.rst`); the one change after
 it, the RX FIFO's overflow report, is listed there.
@@ -49,23 +50,23 @@ The targets against the measured results are given below.
 |---|---|---|---|
 | Sustained rate, four links | at least 2.0 updates per cycle | 2.025 at `FLUSH_DEPTH` 4, 8 and 16 (bench `workload`, no overflow) | met |
 | `core_clk` setup, partition | 1.0 GHz | +12.1 ps at SS, routed and extracted (P18 sign-off) | met |
-| `core_clk` setup, top | 1.0 GHz | -0.95 ps at SS at one endpoint (T32 and T31 sign-off; T28 -25.5 ps over 15) | open |
-| RX clocks setup | 500 MHz, link window 320 ps | partition met in sign-off (P18), top met in sign-off (T32) | met |
-| Hold, SS and FF | 8 ps uncertainty | partition +4.7 ps (P18 sign-off); top +11.1 ps (T32 sign-off), both modes | met |
-| Clock pin slew and port register skew | 60 ps at TT, 50 ps | clock pin slew passes at both levels (P18, T32); port register skew 79.3 ps at SS at `u_batch_control.status_timeout[3]_reg` (T32; T28 183.1 ps) | open |
-| Data slew | 320 ps | partition pass (P18); top 12 pins, worst 343.1 ps at SS (T32; T31 35 scan enable pins at up to 461.6 ps) | open |
-| `core_clk` insertion and skew | 590 ps pin, 350 ps port, 100 ps skew | 643.9 ps from the pin, 89.7 ps of sink spread from a partition port, 260.9 ps over both levels at SS (`clock-insertion`, T32; T28 696.2 and 341.8 ps) | open |
-| RX insertion and skew | 200 ps, 80 ps | 251.2 ps to the capture flops, domain skew 62.0 ps, capture flop skew 38.9 ps against a 30 ps share (`rx-clock`, T32 at SS; T28 265.3 ps) | open |
-| Lane spread | 60 ps | 60.6 ps at SS in two channels of the top (`lane-skew`, T32; T28 140.4 ps); partition alone 58.4 ps (P18; P16 144.8 ps) | open |
-| SLVT share | at most 32% | 4.6% over the hierarchy, 2.4% partition, 6.4% top (`slvt-share`, T32) | met |
-| Utilization | partition 54%, top 52% | partition 55.0%, top 53.0% (`outline-check`, T32) | open |
+| `core_clk` setup, top | 1.0 GHz | +5.2 ps at SS, routed and extracted (T34 sign-off; T32 -0.95 ps at one endpoint) | met |
+| RX clocks setup | 500 MHz, link window 320 ps | partition met in sign-off (P18), top met in sign-off (T34) | met |
+| Hold, SS and FF | 8 ps uncertainty | partition +4.7 ps (P18 sign-off); top +11.1 ps (T34 sign-off), both modes | met |
+| Clock pin slew and port register skew | 60 ps at TT, 50 ps | clock pin slew passes at both levels (P18, T34); port register skew 40.8 ps at SS (T34; T32 79.3 ps) | met |
+| Data slew | 320 ps | pass at both levels (P18, T34; T32 12 pins at up to 343.1 ps) | met |
+| `core_clk` insertion and skew | 590 ps pin, 350 ps port, 100 ps skew | 643.9 ps from the pin, 89.7 ps of sink spread from a partition port, 260.9 ps over both levels at SS (`clock-insertion`, T34; T28 696.2 and 341.8 ps) | open |
+| RX insertion and skew | 200 ps, 80 ps | 251.2 ps to the capture flops, domain skew 62.0 ps, capture flop skew 38.9 ps against a 30 ps share (`rx-clock`, T34 at SS; T28 265.3 ps) | open |
+| Lane spread | 60 ps | 60.6 ps at SS in two channels of the top (`lane-skew`, T34; T28 140.4 ps); partition alone 58.4 ps (P18; P16 144.8 ps) | open |
+| SLVT share | at most 32% | 4.6% over the hierarchy, 2.4% partition, 6.4% top (`slvt-share`, T34) | met |
+| Utilization | partition 54%, top 52% | partition 55.0%, top 53.0% (`outline-check`, T34) | open |
 | Channels between partitions | at most 12 um | 10.8 um | met |
 | Outline | about 2.5:1 | 553.6 x 222.2 um (2.49:1) | met |
-| Static IR drop | 1% partition, 2% top | pass at both levels (P18, T32 sign-off) | met |
-| Cells | about 98,000 | 4 x 12,577 (P18) + 64,655 (T32) = 114,963 | open |
-| Coverage | 90% lines and branches | 100% and 100% at both levels (P18, T32 sign-off) | met |
-| Bench runs | every run passes on the RTL and both netlists | every run on the RTL and in `gatesim` on both levels' final netlists (P18, T32 sign-off) | met |
-| Flat timing | both modes, SS and FF | function setup -8 ps at `rdo_tdata[29]` (5 endpoints), function hold -3 ps at one input buffer register, shift hold -157 ps inside `u_chan1` at `u_fifo.rd_word` (`flat-timing`, T32) | open |
+| Static IR drop | 1% partition, 2% top | pass at both levels (P18, T34 sign-off) | met |
+| Cells | about 98,000 | 4 x 12,577 (P18) + 64,662 (T34) = 114,970 | open |
+| Coverage | 90% lines and branches | 100% and 100% at both levels (P18, T34 sign-off) | met |
+| Bench runs | every run passes on the RTL and both netlists | every run on the RTL and in `gatesim` on both levels' final netlists (P18, T34 sign-off) | met |
+| Flat timing | both modes, SS and FF | function setup -6 ps at `rdo_tdata[29]` (3 endpoints), function hold -3 ps at `g_input[3].u_input.u_buffer.spare_data[105]_reg` (1 endpoint), shift hold -157 ps inside `u_chan1` at `u_fifo.rd_word` (`flat-timing`, T34) | open |
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -77,23 +78,25 @@ netlists, with 100% line and branch coverage), the formal checks of four
 mutation survivors (`make formal`), the mutation check at both levels, the
 constraints of both levels in both modes, the clock-domain crossing
 schemes, the four-state Icarus run (`make xcheck`), the flow of both
-levels to GDS, and the partition, signed off on P18. `make handoff-chan`
-collects the partition's views (made from P18), and `make handoff-top`
-the top's (made from T32). The integration notes are
-`doc/integration.rst`.
+levels to GDS, and the sign-off of both levels: the partition on P18 and
+the top on T34. `make handoff-chan` collects the partition's views (made
+from P18), and `make handoff-top` the top's (made from T34). The
+integration notes are `doc/integration.rst`.
 
-What is open: the top's sign-off (one endpoint 0.95 ps short, 12 pins
-over the slew limit by up to 23 ps, and the port register skew), and the own
-checks of clock insertion and skew, RX insertion, lane spread (0.6 ps
-over), flat timing, utilization and the cell count. This pass found the
-cause of the top's hold misses at global route: clock nets that the tree
-builder drove from the far side of an SRAM (83 on T29's tree). Their
-loads now get a driver on their side, and the top's global route went
-from -197.9 ps over 791 endpoints (T29) to -94.9 ps over 77. The lane
-spread had its cause in the shift-mode repair, which put a delay cell on
-16 of 21 lanes; every lane now takes one equal cell. The third ECO round
-of T32 cut the slew misses from 35 pins to 12, but its swaps could not
-mend the setup endpoint (`runs/closing_tenth_pass.rst`).
+What is open: the own checks of clock insertion and skew, RX insertion,
+lane spread (0.6 ps over), flat timing, utilization and the cell count,
+each in `signoff/pending`, and release 1.0. The top's last three
+sign-off items were closed in this pass by two more ECO rounds on the
+routed top: early port registers get a clock of their own, a flop that
+launches a setup miss is swapped to SLVT where its launched hold allows,
+and a last round mends slew and hold (`runs/closing_eleventh_pass.rst`).
+The own checks' misses keep their causes: the top's register tree reaches
+its latest sinks 643.9 ps after the pin and the partitions' RX trees their
+capture flops after 251.2 ps, which a tree built again would have to
+change; the lane spread is 0.6 ps over in two channels, from the capture
+flops' clock skew (38.9 ps against a 30 ps share) inside the partition;
+flat shift hold misses by 157 ps inside the partitions at the RX FIFO's
+read words; and utilization and the cell count stand over their targets.
 
 The partition's RTL had a design bug, found by the bench run
 `overflow_reset` while settling mutation survivor 90: a word dropped at a
@@ -112,9 +115,10 @@ bank's bypass add is 46 bits, not 47, by the word-growth rule; the RX FIFO is
 
 ## Release
 
-Release 1.0 is not made. It waits for the top's sign-off (T32 is open),
-and then for a `make signoff` from a clean checkout whose figures are
-those of this README.
+Release 1.0 is not made. Both levels are signed off, but the own checks
+above still miss their targets, and the release's `make signoff` from a
+clean checkout, whose figures must be those of this README, has not been
+run; it rebuilds both levels from the RTL.
 
 ## Tools
 
