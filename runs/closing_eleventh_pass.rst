@@ -249,3 +249,34 @@ ps against 20 ps, and the capture flops' clock skew 38.9 ps against 30 ps
   T33's eight registers came about 14 ps later once routed than its
   session read, which cost one scan hold path 1.44 ps until the fifth
   round.
+
+7. Open own checks and their attempts
+-------------------------------------
+
+Each own check that still misses is given below with its figure on the
+routed top of each closing pass, from the records of those passes
+(``closing_fourth_pass.rst`` to this one), and with the cause that the
+latest record finds.
+
+=====================  ==============================================  =========================================
+Check                  Figures by run                                  Cause on T34
+=====================  ==============================================  =========================================
+clock-insertion        T13 614.6 ps (skew 272.6 ps); T24 739.5 ps;     The ECO's clock delays clock the groups
+                       T25 712.9 ps; T27 741.9 ps; T28 696.2 ps; T31   of sinks whose inputs miss setup later
+                       643.6 ps, after the tree's side rule; T34       (latest sink u_readout.feed_bin[69]); the
+                       643.9 ps (skew 260.9 ps)                        partitions' registers, clocked early by
+                                                                       the trunk, widen the skew
+rx-clock               T13 240.2 ps; T24, T25 and T27 238.4 ps; T28    The link clock's path to the 42 capture
+                       265.3 ps; T31 and T34 251.2 ps                  flops, through the top and the
+                                                                       partition's RX tree
+lane-skew              T24 and T27 38.4 to 39.6 ps (pass); T28 140.4   Inside the partition: capture flop clock
+                       ps; T31 and T34 60.6 ps                         skew 38.9 ps and pin-to-D mismatch 30.5
+                                                                       ps; the top's band adds 4.2 ps
+flat-timing            T13 shift hold -151 ps; T24 shift hold -155     Shift hold at the RX FIFO's read words
+                       ps; T27 function -54 and -15 ps, shift -157     inside the partitions; function misses of
+                       ps; T28 -26, -11 and -154 ps; T31 -5, -2 and    a few ps at the readout outputs and one
+                       -157 ps; T34 -6, -3 and -157 ps                 input buffer register
+outline-check          T13 55.8% and 53.1%; T24 55.3% and 53.0%; T27   Cell area over the outline that the die
+                       55.3% and 53.1%; T28 54.9% and 53.2%; T31 and   area goal fixes
+                       T34 55.0% and 53.0%
+=====================  ==============================================  =========================================
