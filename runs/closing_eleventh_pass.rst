@@ -235,6 +235,13 @@ ps against 20 ps, and the capture flops' clock skew 38.9 ps against 30 ps
 - T34's fourth and fifth ECO rounds were run by hand, with the flow's own
   round commands, on T32's database copied to the third round's name,
   after the stage's content stamp was renewed for the new settings. The
+  whole ECO stage was then built by make at commit 5b5a4e8 in a second
+  checkout and build folder, from copies of T32's routed database and the
+  partition's views: each of its five rounds' databases and its final
+  database were byte for byte those of T31's first two rounds, T32's
+  third and T34's fourth and fifth and final (``cmp``), in 105 minutes on
+  the pinned 12 routing threads. A build from an empty folder, which
+  also builds everything before the ECO, was not run. The
   partition's ECO stamp was renewed by hand as well, since the new steps
   do not run at the partition (its settings leave them off); one
   ``make own-checks`` started before that renewal began the partition's

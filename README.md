@@ -36,9 +36,10 @@ the scripts of commit c5381b9 with the lane change of commit f96ad76 (the
 later scripts reproduce its stages, `runs/closing_tenth_pass.rst`); the
 top's from `signoff run --record` on T34, built by the scripts of commit
 5b5a4e8. T34's fourth and fifth ECO rounds were run by hand with the
-flow's own round commands on T32's database (built by 24422fb); a build
-of the whole ECO stage by make from the routed database has not yet been
-compared with it. The own checks that read the routed top ran on T34. Both
+flow's own round commands on T32's database (built by 24422fb). A build
+of the whole ECO stage by make at commit 5b5a4e8, from the same routed
+database in a second build folder, gave every round's database and the
+final database byte for byte the same as T34's. The own checks that read the routed top ran on T34. Both
 sign-off runs' figures are in `runs/signoff.csv`. The SRAM views are
 typical-only, so every figure that rests on them is an estimate. The RTL
 was frozen at commit 2f1fa1e (`runs/rtl_freeze.rst`); the one change after
