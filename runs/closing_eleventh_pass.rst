@@ -86,8 +86,10 @@ which had already updated the timing graph, and the session stopped with a
 segmentation fault in ``Properties::getProperty``; the misses are now read
 before any swap. The first try of the port step stopped at a port that
 reaches a port without a register (its start is the top cell, which has no
-instance). Both were found in trial sessions on T32's database before the
-rounds were run.
+instance). The port step's error stopped the first run of the fourth
+round; the swap's crash was found in a trial session on T32's database,
+and the second run of the round, already started, was stopped for it.
+The third run is T33's.
 
 3. Fourth round (T33)
 ---------------------
