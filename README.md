@@ -17,9 +17,11 @@ The specification is `doc/plan.rst`, the ports and their behaviour are in
 
 ## Status
 
-Both levels end **SIGNOFF PASS** in `signoff run`; the design is not
-released: five of the project's own checks still miss their targets
-(below), and the clean-checkout run of release 1.0 has not been made.
+Both levels end **SIGNOFF PASS** in `signoff run`, and release 1.0 holds
+them (tag `v1.0`): a `make signoff` from a clean checkout rebuilt both
+levels from the RTL to the same databases and signed both off
+(`runs/release_1_0.rst`). Five of the project's own checks still miss their
+targets (below), so the design is not closed on them.
 
 - The partition `qrr_chan`, run P18, ends **SIGNOFF PASS** (28 checks),
   with setup +12.1 ps at SS and hold +4.7 ps (the worst of both modes and
@@ -39,7 +41,11 @@ top's from `signoff run --record` on T34, built by the scripts of commit
 flow's own round commands on T32's database (built by 24422fb). A build
 of the whole ECO stage by make at commit 5b5a4e8, from the same routed
 database in a second build folder, gave every round's database and the
-final database byte for byte the same as T34's. The own checks that read the routed top ran on T34. Both
+final database byte for byte the same as T34's. The release run, a
+`make signoff` in a fresh clone of commit 1f69a21 with an empty build
+folder, rebuilt P18 and T34 byte for byte (their SPEF and GDS but for
+dates) and gave every figure of this README again. The own checks that
+read the routed top ran on T34. Both
 sign-off runs' figures are in `runs/signoff.csv`. The SRAM views are
 typical-only, so every figure that rests on them is an estimate. The RTL
 was frozen at commit 2f1fa1e (`runs/rtl_freeze.rst`); the one change after
@@ -86,7 +92,7 @@ integration notes are `doc/integration.rst`.
 
 What is open: the own checks of clock insertion and skew, RX insertion,
 lane spread (0.6 ps over), flat timing, utilization and the cell count,
-each in `signoff/pending`, and release 1.0. The top's last three
+each in `signoff/pending`. The top's last three
 sign-off items were closed in this pass by two more ECO rounds on the
 routed top: early port registers get a clock of their own, a flop that
 launches a setup miss is swapped to SLVT where its launched hold allows,
@@ -116,10 +122,17 @@ bank's bypass add is 46 bits, not 47, by the word-growth rule; the RX FIFO is
 
 ## Release
 
-Release 1.0 is not made. Both levels are signed off, but the own checks
-above still miss their targets, and the release's `make signoff` from a
-clean checkout, whose figures must be those of this README, has not been
-run; it rebuilds both levels from the RTL.
+Release 1.0 is the commit tagged `v1.0`. It holds the RTL frozen at
+2f1fa1e with its one later change, the partition of run P18 and the top of
+run T34, both signed off, and the scripts, constraints, bench and locked
+limits of commit 1f69a21; the release commit adds only this section and
+its record. A `make signoff` in a fresh clone of 1f69a21, with its build
+folder empty, took 3 h 36 min: it rebuilt the routed and final databases of both levels
+byte for byte, ended **SIGNOFF PASS** at both levels with this README's
+figures (the sign-off's own comparison with `runs/signoff.csv` passed), and
+its own checks gave the misses above (`runs/release_1_0.rst`). Release 1.0
+is not closed on the own checks of clock insertion and skew, RX insertion,
+lane spread, flat timing and utilization, nor on the cell count.
 
 ## Tools
 
