@@ -78,13 +78,47 @@ proc slack_summary {delay} {
   dict for {pin slack} $failing {
     set total [expr {$total + $slack}]
   }
-  return [list $worst $worst_pin [dict size $failing] $total]
+  return [list $worst $worst_pin [dict size $failing] $total $failing]
+}
+
+# In shift the scan flops take SI, so a miss at their D pin is not captured
+# there. Such misses still count; the split only shows where they lie.
+proc shift_split {failing} {
+  set held [dict create]
+  foreach pin $::scan_enables {
+    dict set held [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  set counts [dict create scan_d 0 scan_si 0 other 0]
+  set worst [dict create]
+  dict for {name slack} $failing {
+    set pin [get_pins $name]
+    set instance [get_full_name [get_cells -of_objects $pin]]
+    set kind other
+    if {[dict exists $held $instance]} {
+      switch -- [get_property $pin lib_pin_name] {
+        D  { set kind scan_d }
+        SI { set kind scan_si }
+      }
+    }
+    dict incr counts $kind
+    if {![dict exists $worst $kind] || $slack < [lindex [dict get $worst $kind] 0]} {
+      dict set worst $kind [list $slack $name]
+    }
+  }
+  foreach {kind label} {scan_d "D of scan flops" scan_si "SI of scan flops" other "other pins"} {
+    set text [format "shift hold misses at %-16s %5d" $label [dict get $counts $kind]]
+    if {[dict exists $worst $kind]} {
+      lassign [dict get $worst $kind] slack name
+      append text [format ", worst %.3f ns at %s" [expr {$slack * 1e9}] $name]
+    }
+    figure $text
+  }
 }
 
 # Setup is closed at the slow corner and hold at both, so setup at the fast
 # corner is reported without a limit.
 foreach {check delay} {setup max hold min} {
-  lassign [slack_summary $delay] worst pin count total
+  lassign [slack_summary $delay] worst pin count total failing
   if {$worst eq ""} {
     fail "$check: no constrained path found"
     continue
@@ -93,6 +127,9 @@ foreach {check delay} {setup max hold min} {
     $check [expr {$worst * 1e9}] [expr {$total * 1e9}] $count $pin]
   if {$count && ($check eq "hold" || $corner eq "SS")} {
     fail [format "%s %.3f ns at %s, %d failing endpoints" $check [expr {$worst * 1e9}] $pin $count]
+  }
+  if {$check eq "hold" && $mode eq "shift"} {
+    shift_split $failing
   }
 }
 

@@ -34,16 +34,24 @@ def read_session(path):
     return figures, failures
 
 
+NOTE_MARK = " | "
+
+
 def update_pending(pending, key, reason):
-    """Replace this key's row, or drop it when reason is None. Other rows
-    stay as they are."""
+    """Replace this key's row, or drop it when reason is None. A note after
+    the mark in the old row (cause and attempts) is kept. Other rows stay as
+    they are."""
     rows = []
     if os.path.exists(pending):
         with open(pending) as existing:
             rows = existing.read().splitlines()
-    kept = [row for row in rows if row.split(maxsplit=1)[:1] != [key]]
+    own = [row for row in rows if row.split(maxsplit=1)[:1] == [key]]
+    kept = [row for row in rows if row not in own]
+    note = ""
+    if own and NOTE_MARK in own[0]:
+        note = NOTE_MARK + own[0].split(NOTE_MARK, 1)[1]
     if reason is not None:
-        kept.append(key.ljust(KEY_WIDTH - 2) + "  " + reason)
+        kept.append(key.ljust(KEY_WIDTH - 2) + "  " + reason + note)
     if kept == rows:
         return
     if kept:

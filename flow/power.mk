@@ -12,8 +12,8 @@ PENDING        = signoff/pending
 # ----------------------------------------------------------------------------
 
 # A check passes only on exit 0 with a CHECK PASS line. Any other end is a
-# miss, whose reason replaces the key's row in the pending list; a pass
-# removes the row.
+# miss, whose reason replaces the key's row in the pending list, keeping the
+# row's note after ' | ' (cause and attempts); a pass removes the row.
 # $(call power_check,key,command)
 define power_check
 	@mkdir -p $(POWER_DIR); \
@@ -29,8 +29,9 @@ define power_check
 	     echo "CHECK FAIL $$reason"; status=1 ;; \
 	esac; \
 	existed=0; [ -e $(PENDING) ] && existed=1; \
+	note=""; [ $$existed = 1 ] && note=$$(grep -E '^$1([[:space:]]|$$)' $(PENDING) | head -n 1 | grep -o ' | .*$$'); \
 	{ [ $$existed = 1 ] && grep -v -E '^$1([[:space:]]|$$)' $(PENDING); true; } > $(PENDING).new; \
-	[ -z "$$reason" ] || printf '%-14s %s\n' '$1' "$$reason" >> $(PENDING).new; \
+	[ -z "$$reason" ] || printf '%-14s %s%s\n' '$1' "$$reason" "$$note" >> $(PENDING).new; \
 	if [ $$existed = 1 ] || [ -s $(PENDING).new ]; then mv $(PENDING).new $(PENDING); else rm -f $(PENDING).new; fi; \
 	exit $$status
 endef
