@@ -292,6 +292,17 @@ pin (``core_clk`` and ``rx0_clk`` to ``rx3_clk``) from one source as
 every ``rxN_rst_n`` high. With ``scan_en`` at 1 the clock gates pass every
 edge. A core reset must follow shift before functional use.
 
+In shift the top brings the tester clock to each partition's ``core_clk``
+port about 245 ps after the pin, and to its ``rx_clk`` port after 30 ps
+(T34, SS). The RX FIFO's paths from the link-side entries to the core-side
+read registers then miss hold by up to 157 ps at their D pins, and at the
+first stages of the FIFO's synchronizers by up to 102 ps (FF), in the flat
+timing check. Shift does not capture them, since every scan flop takes SI
+while ``scan_en`` is 1 and the synchronizers are outside the chains. A
+capture mode with one tester clock on every port, which is not part of
+these constraints, would capture them, and must mask the partitions' RX
+FIFOs and synchronizers.
+
 Shift is constrained by ``qrr_chan.shift.sdc`` and ``qrr_top.shift.sdc``,
 with ``scan_clk`` of 10 ns on every clock port, 30 ps of setup and 8 ps of
 hold uncertainty, and 0 to 500 ps of delay on every ``scan_in`` and
@@ -438,8 +449,8 @@ RX FIFO width          43 bits, one more than the 42 bits of       Sections 4.1
 
 Both levels are signed off (runs P18 and T34). The misses of the
 project's own checks on T34 are given below. Each stands in
-``signoff/pending``, and each figure will be replaced by that of the next
-top run.
+``signoff/pending`` with its cause, its attempts and its best figure, and
+each figure will be replaced by that of the next top run.
 
 =========================  ====================================================  =====
 Item                       Miss                                                  Run
@@ -447,7 +458,9 @@ Item                       Miss                                                 
 flat timing                function setup -6 ps at ``rdo_tdata[29]`` (3          T34
                            endpoints), function hold -3 ps at one input
                            buffer register, shift hold -157 ps inside
-                           ``u_chan1`` (``u_fifo.rd_word[17]``)
+                           ``u_chan1`` (``u_fifo.rd_word[17]``), of which
+                           173 misses at scan flops' D, 26 at synchronizers
+                           and one at a scan input from ``scan_in[18]``
 ``core_clk`` insertion     643.9 ps from the pin against 590 ps, skew 260.9 ps   T34
                            over both levels against 100 ps, partition sink
                            spread 89.7 ps from its port
