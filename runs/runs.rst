@@ -170,6 +170,14 @@ T33    top     T32 with a fourth   routed, four  +4.5 ps     met         0      
 T34    top     T33 with a fifth    routed, five  +5.2 ps     met         0             +11.1 ps  0        0     64,662  9,946      5,556  5b5a4e8
                ECO round, swaps,   ECO rounds,
                slew and hold       sign-off run
+P19a   chan    outline for 20%     global        +4.0 ps     +308.8 ps   0             +15.0 ps  0        n/r   12,417  2,070      n/r    n/c
+               cell growth, trial  route
+T35a   top     on P19a, outline    global        -138.2 ps   +342.8 ps   -5,606 ps     +4.8 ps   0        n/r   63,387  9,822      n/r    n/c
+               for 31.5% growth,   route
+               trial
+T35b   top     on P19a, outline    global        -99.7 ps    +342.9 ps   -7,029 ps     -0.5 ps   0        n/r   64,464  9,995      n/r    n/c
+               for 31% growth,     route
+               trial
 =====  ======  ==================  ============  ==========  ==========  ============  ========  =======  ====  ======  =========  =====  =======
 
 The runs from P11 on are described in ``closing_fifth_pass.rst``,
@@ -177,8 +185,10 @@ T19 to T25 in ``closing_sixth_pass.rst``, T26 and T27 in
 ``closing_seventh_pass.rst``, P15 and T28 in
 ``closing_eighth_pass.rst``, P16 and T29 in ``closing_ninth_pass.rst``, and
 P18, T31 and T32 in ``closing_tenth_pass.rst``, and T33 and T34 in
-``closing_eleventh_pass.rst``. T26 was made from uncommitted scripts (n/c)
-that differ from those of T27 in the ECO's repair settings named there. Their
+``closing_eleventh_pass.rst``, and the trials P19a, T35a and T35b in
+``closing_twelfth_pass.rst``. The trials were made from uncommitted
+settings (n/c) named there, on the scripts of 1f69a21. T26 was made
+from uncommitted scripts (n/c) that differ from those of T27 in the ECO's repair settings named there. Their
 hold column is the worse of both modes. The hold buffers of T15 and T16
 are those of the tree stage. P14 is the first run that signs off a level.
 
