@@ -45,7 +45,8 @@ final database byte for byte the same as T34's. The release run, a
 `make signoff` in a fresh clone of commit 1f69a21 with an empty build
 folder, rebuilt P18 and T34 byte for byte (their SPEF and GDS but for
 dates) and gave every figure of this README again. The own checks that
-read the routed top ran on T34. Both
+read the routed top ran on T34, the flat timing check's split of its shift
+misses by pin with the check of commit 6ba9bd3. Both
 sign-off runs' figures are in `runs/signoff.csv`. The SRAM views are
 typical-only, so every figure that rests on them is an estimate. The RTL
 was frozen at commit 2f1fa1e (`runs/rtl_freeze.rst`); the one change after
@@ -66,16 +67,17 @@ The targets against the measured results are given below.
 | RX insertion and skew | 200 ps, 80 ps | 251.2 ps to the capture flops, domain skew 62.0 ps, capture flop skew 38.9 ps against a 30 ps share (`rx-clock`, T34 at SS; T28 265.3 ps) | open |
 | Lane spread | 60 ps | 60.6 ps at SS in two channels of the top (`lane-skew`, T34; T28 140.4 ps); partition alone 58.4 ps (P18; P16 144.8 ps) | open |
 | SLVT share | at most 32% | 4.6% over the hierarchy, 2.4% partition, 6.4% top (`slvt-share`, T34) | met |
-| Utilization | partition 54%, top 52% | partition 55.0%, top 53.0% (`outline-check`, T34) | open |
+| Utilization | partition 54%, top 52% | partition 55.0%, top 53.0% (`outline-check`, T34); trial outline of P19a and T35b 53.2% and 51.8% at global routing, not routed | open |
 | Channels between partitions | at most 12 um | 10.8 um | met |
 | Outline | about 2.5:1 | 553.6 x 222.2 um (2.49:1) | met |
 | Static IR drop | 1% partition, 2% top | pass at both levels (P18, T34 sign-off) | met |
 | Cells | about 98,000 | 4 x 12,577 (P18) + 64,662 (T34) = 114,970 | open |
 | Coverage | 90% lines and branches | 100% and 100% at both levels (P18, T34 sign-off) | met |
 | Bench runs | every run passes on the RTL and both netlists | every run on the RTL and in `gatesim` on both levels' final netlists (P18, T34 sign-off) | met |
-| Flat timing | both modes, SS and FF | function setup -6 ps at `rdo_tdata[29]` (3 endpoints), function hold -3 ps at `g_input[3].u_input.u_buffer.spare_data[105]_reg` (1 endpoint), shift hold -157 ps inside `u_chan1` at `u_fifo.rd_word` (`flat-timing`, T34) | open |
+| Flat timing | both modes, SS and FF | function setup -6 ps at `rdo_tdata[29]` (3 endpoints), function hold -3 ps at `g_input[3].u_input.u_buffer.spare_data[105]_reg` (1 endpoint), shift hold -157 ps inside `u_chan1` at `u_fifo.rd_word`: 173 misses at scan flops' D, 26 at synchronizers, 1 at a scan input (`flat-timing`, T34) | open |
 
-Every miss stands in `signoff/pending` with its figure.
+Every miss stands in `signoff/pending` with its figure, its cause, its
+attempts and its best figure.
 
 What is closed: the specification and review table (each finding names
 the run that covers it), the reference model, the two Murphi models (`make
@@ -102,8 +104,14 @@ its latest sinks 643.9 ps after the pin and the partitions' RX trees their
 capture flops after 251.2 ps, which a tree built again would have to
 change; the lane spread is 0.6 ps over in two channels, from the capture
 flops' clock skew (38.9 ps against a 30 ps share) inside the partition;
-flat shift hold misses by 157 ps inside the partitions at the RX FIFO's
-read words; and utilization and the cell count stand over their targets.
+flat shift hold misses by 157 ps inside the partitions on the RX FIFO's
+paths from the link side to the core side, since in shift the top clocks
+each partition's `core_clk` port about 215 ps after its `rx_clk` port,
+though shift captures none of those pins (scan flops' D, synchronizers);
+and utilization and the cell count stand over their targets. An outline
+sized to the measured cell growth met both utilization targets at global
+routing in trial T35b, within the die area goal, but was not routed
+(`runs/closing_twelfth_pass.rst`).
 
 The partition's RTL had a design bug, found by the bench run
 `overflow_reset` while settling mutation survivor 90: a word dropped at a
@@ -173,7 +181,7 @@ Other targets are given below.
 | `make scan-sim`, `make xcheck` | scan shift through every chain of the final netlists; four-state run after reset |
 | `make flat-timing`, `clock-insertion`, `rx-clock`, `lane-skew` | flat timing and clock targets over both levels on the routed netlists |
 | `make slvt-share`, `outline-check` | SLVT share, utilization and channels |
-| `make formal` | formal checks of three mutation survivors, each also run on its mutant, which must fail |
+| `make formal` | the four formal checks of mutation survivors, each also run on its mutant, which must fail |
 | `make pin-order`, `make lane-skew-report` | the link pin order and the per-lane skew report, generated into `runs/` from the final databases |
 | `make chan-check`, `make top-check` | floorplan and scan rules on the placed level |
 | `make chan-check-place`, `make top-check-place` | constraints, macros and supplies on the placed level |
