@@ -115,11 +115,42 @@ global routing before the top's utilization reaches 52% (T34 grew 0.8%).
 Its worst setup at global routing is 4.8 ps from T32's, on the same path
 class (the readout's bin select, buffered out to the ``feed_bin`` inputs,
 with the capture clock 135 ps before the launch), which the top's ECO
-closed on T32 in five rounds, but its TNS is 5.5 times T32's. The trials
-were not routed, so whether the ECO closes them is not known; a build of
-both levels to the final databases takes about three and a half hours
-(``runs/release_1_0.rst``). The trials' configuration was not committed,
-and the outline stays as P18 and T34 have it until such a build signs
+closed on T32 in five rounds, but its TNS is 5.5 times T32's.
+
+P19a and T35b were then built on in the same folder. The results are
+given below against P18 and T32.
+
+================================  ===========================  ===========================
+Figure                            P18 / T32                    P19a / T35b
+================================  ===========================  ===========================
+partition final, flow's session   setup +12.1 ps, hold +12.3   setup +19.3 ps, hold +10.5
+                                  ps, 12,577 cells, 2,113.2    ps, 12,417 cells, 2,070.4
+                                  um2                          um2
+partition sign-off                SIGNOFF PASS (P18)           SIGNOFF FAIL, 27 passed:
+                                                               hold in shift at FF -6.9 ps
+                                                               at ``u_fifo.rd_word[17]``
+                                                               D, 2 endpoints
+top routed                        0 violations                 0 violations
+top routed and extracted          setup -94.4 ps, hold -38.5   setup -157.5 ps, hold -8.9
+                                  ps                           ps
+top ECO round 1                   setup -13.2 ps after it      clock delays (380 buffers,
+                                                               166 groups) to -131.0 ps,
+                                                               then stopped in repair
+================================  ===========================  ===========================
+
+Every other check of P19a's sign-off passed, DRC, LVS and IR among them;
+its one miss is the RX FIFO path that P18 passes at +4.7 ps. T35b's first
+ECO round stopped in ``repair_timing`` with the router's own line:
+
+.. code-block:: text
+
+   [ERROR GRT-0013] Net net3117 is not present in FastRouteCore structures
+   when trying to merge with net net16228
+
+It came in the first pass of the repair, whose moves begin with removing
+buffers, so no later round ran. Why the same stage ran on T32 and not on
+T35b was not looked into. The trials' configuration was not committed,
+and the outline stays as P18 and T34 have it until a build with it signs
 off.
 
 3. Pending rows
@@ -144,8 +175,9 @@ changes.
 
 - The five own checks of ``signoff/pending``: clock insertion and skew, RX
   insertion, lane spread, flat timing and utilization, and the cell count.
-- The outline of T35b (growth 0.20 and 0.31), built through routing, the
-  ECO and sign-off of both levels.
+- The outline of P19a and T35b (growth 0.20 and 0.31): the partition's
+  shift hold at FF, the top's ECO stop (GRT-0013) and its 63 ps of extra
+  setup miss once routed.
 - RX insertion needs the RX tree of the partition built anew: the capture
   flops are 212 ps from the partition's port against 170 ps, and moving
   them alone earlier would widen the RX domain's skew (62.0 ps against

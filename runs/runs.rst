@@ -170,14 +170,20 @@ T33    top     T32 with a fourth   routed, four  +4.5 ps     met         0      
 T34    top     T33 with a fifth    routed, five  +5.2 ps     met         0             +11.1 ps  0        0     64,662  9,946      5,556  5b5a4e8
                ECO round, swaps,   ECO rounds,
                slew and hold       sign-off run
-P19a   chan    outline for 20%     global        +4.0 ps     +308.8 ps   0             +15.0 ps  0        n/r   12,417  2,070      n/r    n/c
-               cell growth, trial  route
+P19a   chan    outline for 20%     routed, ECO,  +19.3 ps    +336.1 ps   0             -6.9 ps   0        0     12,417  2,070      n/r    n/c
+               cell growth, trial  sign-off run
+                                   (shift hold
+                                   at FF)
 T35a   top     on P19a, outline    global        -138.2 ps   +342.8 ps   -5,606 ps     +4.8 ps   0        n/r   63,387  9,822      n/r    n/c
                for 31.5% growth,   route
                trial
 T35b   top     on P19a, outline    global        -99.7 ps    +342.9 ps   -7,029 ps     -0.5 ps   0        n/r   64,464  9,995      n/r    n/c
-               for 31% growth,     route
-               trial
+               for 31% growth,     route, then
+               trial               routed
+                                   -157.5 ps,
+                                   ECO round 1
+                                   stopped
+                                   (GRT-0013)
 =====  ======  ==================  ============  ==========  ==========  ============  ========  =======  ====  ======  =========  =====  =======
 
 The runs from P11 on are described in ``closing_fifth_pass.rst``,

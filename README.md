@@ -67,7 +67,7 @@ The targets against the measured results are given below.
 | RX insertion and skew | 200 ps, 80 ps | 251.2 ps to the capture flops, domain skew 62.0 ps, capture flop skew 38.9 ps against a 30 ps share (`rx-clock`, T34 at SS; T28 265.3 ps) | open |
 | Lane spread | 60 ps | 60.6 ps at SS in two channels of the top (`lane-skew`, T34; T28 140.4 ps); partition alone 58.4 ps (P18; P16 144.8 ps) | open |
 | SLVT share | at most 32% | 4.6% over the hierarchy, 2.4% partition, 6.4% top (`slvt-share`, T34) | met |
-| Utilization | partition 54%, top 52% | partition 55.0%, top 53.0% (`outline-check`, T34); trial outline of P19a and T35b 53.2% and 51.8% at global routing, not routed | open |
+| Utilization | partition 54%, top 52% | partition 55.0%, top 53.0% (`outline-check`, T34); trial outline of P19a and T35b 53.2% (final) and 51.8% (global routing); P19a's sign-off failed on shift hold at FF (-6.9 ps), T35b's ECO stopped in its first round | open |
 | Channels between partitions | at most 12 um | 10.8 um | met |
 | Outline | about 2.5:1 | 553.6 x 222.2 um (2.49:1) | met |
 | Static IR drop | 1% partition, 2% top | pass at both levels (P18, T34 sign-off) | met |
@@ -109,8 +109,10 @@ paths from the link side to the core side, since in shift the top clocks
 each partition's `core_clk` port about 215 ps after its `rx_clk` port,
 though shift captures none of those pins (scan flops' D, synchronizers);
 and utilization and the cell count stand over their targets. An outline
-sized to the measured cell growth met both utilization targets at global
-routing in trial T35b, within the die area goal, but was not routed
+sized to the measured cell growth met both utilization targets in trials
+P19a and T35b, within the die area goals, but P19a's sign-off failed on
+one shift hold path at FF (-6.9 ps), and T35b, 63 ps further from setup
+than T32 once routed, stopped in its first ECO round with GRT-0013
 (`runs/closing_twelfth_pass.rst`).
 
 The partition's RTL had a design bug, found by the bench run
