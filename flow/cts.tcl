@@ -168,6 +168,14 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
   -repair_clock_nets {*}$tree_options
 
 # ----------------------------------------------------------------------------
+# link clock tree
+# ----------------------------------------------------------------------------
+
+if {[$block findBTerm rx_clk] ne "NULL"} {
+  source $::env(FLOW_DIR)/rx_tree.tcl
+}
+
+# ----------------------------------------------------------------------------
 # memory clock pins onto the register tree
 # ----------------------------------------------------------------------------
 
