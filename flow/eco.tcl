@@ -33,6 +33,9 @@ set eco_vt [expr {[info exists ::env(ECO_VT_ROUNDS)] && $eco_round in $::env(ECO
 # threshold voltage of flops that launch setup misses (below).
 set eco_port [expr {[info exists ::env(ECO_PORT_ROUNDS)] && $eco_round in $::env(ECO_PORT_ROUNDS)}]
 set eco_flop_vt [expr {[info exists ::env(ECO_FLOP_VT_ROUNDS)] && $eco_round in $::env(ECO_FLOP_VT_ROUNDS)}]
+# A round named in ECO_FIFO_HOLD_ROUNDS mends the shift hold of the RX
+# FIFO's read registers (flow/fifo_read_hold.tcl).
+set eco_fifo_hold [expr {[info exists ::env(ECO_FIFO_HOLD_ROUNDS)] && $eco_round in $::env(ECO_FIFO_HOLD_ROUNDS)}]
 # The repair step reads the extracted parasitics ahead of the constraints,
 # as sign-off does, so that the registers that the constraints take as the
 # clock's mean arrival (at_mean_arrival) are those of sign-off. Read after
@@ -235,7 +238,7 @@ set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 set hold_floor [expr {$eco_shift ? $::env(ECO_SHIFT_HOLD_MARGIN_PS) : 0}]
 set setup_floor [expr {$eco_vt ? 5.0 : 0.0}]
 set eco_split [expr {[info exists ::env(ECO_SLEW_SPLIT_ROUNDS)] && $eco_round in $::env(ECO_SLEW_SPLIT_ROUNDS)}]
-if {($worst_setup >= $setup_floor && $worst_hold >= $hold_floor && !$eco_port && !$eco_split) || !$repair} {
+if {($worst_setup >= $setup_floor && $worst_hold >= $hold_floor && !$eco_port && !$eco_split && !$eco_fifo_hold) || !$repair} {
   puts "eco: nothing repaired"
   write_db $out_dir/$eco_output.odb
   exit
@@ -333,6 +336,9 @@ if {$eco_shift} {
   repair_timing -setup -repair_tns 100 -max_passes 8 -skip_buffer_removal -skip_gate_cloning
 }
 allow_hold_buffers
+if {$eco_fifo_hold} {
+  source $::env(FLOW_DIR)/fifo_read_hold.tcl
+}
 
 # Hold from the partitions' outputs read 14 to 22 ps better in this session
 # than once routed (T25: +14.0 ps here, -7.8 ps at sign-off, into the input

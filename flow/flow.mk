@@ -316,7 +316,7 @@ $(2)/route.odb: $(2)/route.hash
 	$(3) $(CLOSING_ENV) $(10) $(ROUTE_RUN) $(7) -log $(2)/route.log $(FLOW_DIR)/route.tcl
 
 $(2)/eco.hash: $(2)/route.odb FORCE
-	$$(call stamp,$$@,$$< $(9) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/skew.tcl $(FLOW_DIR)/port_skew.tcl,$(8) $(CLOSING_ENV) $(10) $(11) ECO_ROUNDS=$(12))
+	$$(call stamp,$$@,$$< $(9) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/fifo_read_hold.tcl $(FLOW_DIR)/skew.tcl $(FLOW_DIR)/port_skew.tcl,$(8) $(CLOSING_ENV) $(10) $(11) ECO_ROUNDS=$(12))
 
 $(2)/eco.odb: $(2)/eco.hash
 	for round in $$$$(seq 1 $(12)); do \
@@ -397,6 +397,15 @@ ECO_SHIFT_HOLD_MARGIN_PS = 20
 # round before, which gave sign-off's slack to the picosecond on T28,
 # where each routed round's own estimate was 10 to 20 ps off.
 CHAN_ECO_VT_ROUNDS = 1 2
+# The partition's second round also mends the shift hold of the RX FIFO's
+# read registers (flow/fifo_read_hold.tcl), with delay cells on the entry
+# side of each path, to FIFO_HOLD_MARGIN_PS. Each cell is taken only where
+# the pin keeps FIFO_HOLD_CELL_PS of setup slack over HOLD_SETUP_MARGIN_PS.
+CHAN_ECO_FIFO_HOLD_ROUNDS = 2
+FIFO_HOLD_MARGIN_PS = 20
+FIFO_HOLD_CELL      = HB1xp67_ASAP7_75t_R
+FIFO_HOLD_CELL_PS   = 40
+FIFO_HOLD_MAX_CELLS = 12
 TOP_ECO_VT_ROUNDS  = 2 3 4 5
 # The top's last three swap rounds repair slew as well (flow/eco.tcl):
 # T31's second round left a scan enable net at 461 ps, and T32's third
@@ -433,7 +442,7 @@ TOP_FINAL_INPUTS = constraints/qrr_top.func.sdc $(CLOSING_INPUTS) \
 
 CLOSING_INPUTS = $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/closing.mk
 
-$(eval $(call closing_stages,chan,$(CHAN_DIR),$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),,,10,$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),ROUTE_ITERATIONS=$(CHAN_ROUTE_ITERATIONS),ECO_REPAIR=$(CHAN_ECO_REPAIR) ECO_SKEW=$(CHAN_ECO_SKEW) ECO_SLEW=$(CHAN_ECO_SLEW) ECO_HOLD=$(CHAN_ECO_HOLD) ECO_SHIFT_ROUNDS=$(CHAN_ECO_SHIFT_ROUNDS) ECO_FULL_REROUTE=1 ECO_VT_ROUNDS="$(CHAN_ECO_VT_ROUNDS)" ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS),$(CHAN_ECO_ROUNDS)))
+$(eval $(call closing_stages,chan,$(CHAN_DIR),$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),,,10,$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),ROUTE_ITERATIONS=$(CHAN_ROUTE_ITERATIONS),ECO_REPAIR=$(CHAN_ECO_REPAIR) ECO_SKEW=$(CHAN_ECO_SKEW) ECO_SLEW=$(CHAN_ECO_SLEW) ECO_HOLD=$(CHAN_ECO_HOLD) ECO_SHIFT_ROUNDS=$(CHAN_ECO_SHIFT_ROUNDS) ECO_FULL_REROUTE=1 ECO_VT_ROUNDS="$(CHAN_ECO_VT_ROUNDS)" ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS) ECO_FIFO_HOLD_ROUNDS="$(CHAN_ECO_FIFO_HOLD_ROUNDS)" FIFO_HOLD_MARGIN_PS=$(FIFO_HOLD_MARGIN_PS) FIFO_HOLD_CELL=$(FIFO_HOLD_CELL) FIFO_HOLD_CELL_PS=$(FIFO_HOLD_CELL_PS) FIFO_HOLD_MAX_CELLS=$(FIFO_HOLD_MAX_CELLS),$(CHAN_ECO_ROUNDS)))
 $(eval $(call closing_stages,top,$(TOP_DIR),$(TOP_GRT_ENV),$(TOP_CTS_INPUTS),$(CHAN_DIR)/views/qrr_chan.lef,$(CHAN_DIR)/final.gds,12,$(TOP_FINAL_ENV),$(TOP_FINAL_INPUTS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SKEW=$(TOP_ECO_SKEW) ECO_SLEW=$(TOP_ECO_SLEW) ECO_HOLD=$(TOP_ECO_HOLD) ECO_SHIFT_ROUNDS=$(TOP_ECO_SHIFT_ROUNDS) ECO_VT_ROUNDS="$(TOP_ECO_VT_ROUNDS)" ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS) ECO_FULL_REROUTE=$(TOP_ECO_FULL_REROUTE) ECO_VT_SLEW_ROUNDS="$(TOP_ECO_VT_SLEW_ROUNDS)" ECO_PORT_ROUNDS="$(TOP_ECO_PORT_ROUNDS)" ECO_FLOP_VT_ROUNDS="$(TOP_ECO_FLOP_VT_ROUNDS)" PORT_SKEW_BUFFER=$(PORT_SKEW_BUFFER) PORT_SKEW_MARGIN_PS=$(PORT_SKEW_MARGIN_PS) PORT_SKEW_GROUP_UM=$(PORT_SKEW_GROUP_UM) ECO_FLOP_VT_HOLD_PS=$(ECO_FLOP_VT_HOLD_PS) ECO_SLEW_SPLIT_ROUNDS="$(TOP_ECO_SLEW_SPLIT_ROUNDS)" ECO_SLEW_SPLIT_BUFFER=$(ECO_SLEW_SPLIT_BUFFER),$(TOP_ECO_ROUNDS)))
 
 # Views of the top for the chip, one session per corner as for the partition.
