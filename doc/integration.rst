@@ -18,11 +18,12 @@ Its function is specified in *nogging-qrr multi-tau q-ring reducer*
 (doc/plan.rst), and its ports and their behaviour in *nogging-qrr interface*
 (doc/interface.rst).
 
-Both levels are signed off: the partition's run P18 and the top's run
-T34, on P18 (runs/closing_eleventh_pass.rst). The block is not released:
-five of the project's own checks still miss their targets (Section 12). Sections 2 to 6 still give
+Both levels are signed off: the partition's run P20b and the top's run
+T36, on P20b (runs/closing_thirteenth_pass.rst). Release 1.0 holds the
+earlier runs P18 and T34. Three of the project's own checks still miss
+their targets (Section 12). Sections 2 to 6 still give
 T13's figures where they name T13. Figures below name their run. Those of
-P10 describe the partition's outline and pins, which P14 to P18 keep, and
+P10 describe the partition's outline and pins, which P14 to P20b keep, and
 its clock tree as it stood before the leaf rules of P13. What is still open is listed in Section 12.
 
 2. Outline and pins
@@ -165,15 +166,14 @@ the functional mode only.
 
 Each ``rxN_clk`` pin stands in the middle of its 21 lanes. At the top it
 passes through the same port buffer cell as the lanes (``BUFx4_ASAP7_75t_L``),
-in a fence in the port band. In the partition, ``rx_clk`` drives a short
-local tree whose first sinks are 21 rising-edge and 21 falling-edge capture
-flops in a fence at the pins. The 42 capture flops hang on one clock buffer
-of their own at their centre, at the depth of the tree's other leaves. The
-falling-edge flops are negative-edge cells on the same leaf. Inside the
-partition each lane passes its port buffer and one ``HB4xp67_ASAP7_75t_R``
-delay cell, the same on all 21 lanes, on its way to its capture flops. The
-cell gives the quiet lanes their hold in scan shift, where the tester clock
-reaches the capture flops. The lanes are timed against ``rxN_clk`` at the pin, with
+in a fence in the port band. In the partition, ``rx_clk`` drives one root
+buffer, which feeds the RX FIFO's 16 clock gates and the root of the
+ungated tree. The 42 capture flops, 21 rising-edge and 21 falling-edge
+flops in a fence at the pins, hang on one clock buffer of their own at
+their centre, fed from the root of the ungated tree, three buffers from
+the pin. The falling-edge flops are negative-edge cells on the same leaf.
+Inside the partition each lane passes its port buffer only on its way to
+its capture flops. The lanes are timed against ``rxN_clk`` at the pin, with
 0.680 ns maximum and 0.320 ns minimum input delay against both edges, as
 derived in the specification, Section 9.2.
 
@@ -184,16 +184,21 @@ is bounded there by a ``set_max_delay`` of 1.0 ns with
 them. The chip must keep the four RX clocks unrelated to ``core_clk`` in its
 own constraints.
 
-The link timing of run T13 is given below.
+The link timing of run T36 on P20b, at SS from the top's pins, is given
+below.
 
 ===========================================  ===========  ===========
-Figure                                       Limit        T13
+Figure                                       Limit        T36
 ===========================================  ===========  ===========
-RX setup slack, worst link                   0 ps         +335.8 ps
-lane spread, clock minus data, per channel   60 ps        38.3 ps
-clock skew over the 42 capture flops         30 ps        35.6 ps
-pin-to-D mismatch over the 21 lanes          30 ps        7.3 ps
+RX setup slack, worst link                   0 ps         +305.7 ps
+RX insertion to the capture flops            200 ps       182.7 ps
+RX domain skew                               80 ps        59.2 ps
+lane spread, clock minus data, per channel   60 ps        24.2 ps
+clock skew over the 42 capture flops         30 ps        17.3 ps
 ===========================================  ===========  ===========
+
+The RX setup slack is the flow's final report. The other figures are the
+own checks ``rx-clock`` and ``lane-skew``.
 
 4. Readout neighbour
 ====================
@@ -293,11 +298,12 @@ every ``rxN_rst_n`` high. With ``scan_en`` at 1 the clock gates pass every
 edge. A core reset must follow shift before functional use.
 
 In shift the top brings the tester clock to each partition's ``core_clk``
-port about 245 ps after the pin, and to its ``rx_clk`` port after 30 ps
-(T34, SS). The RX FIFO's paths from the link-side entries to the core-side
-read registers then miss hold by up to 157 ps at their D pins, and at the
-first stages of the FIFO's synchronizers by up to 102 ps (FF), in the flat
-timing check. Shift does not capture them, since every scan flop takes SI
+port about 245 ps after the pin, and to its ``rx_clk`` port after 38 ps
+(T36, SS). The RX FIFO's paths from the link-side entries to the core-side
+read registers then miss hold by up to 140 ps at their D pins, and at the
+first stages of the FIFO's synchronizers by up to 105 ps (FF), in the flat
+timing check. The partition alone meets them, with delay cells on the
+entry side of those paths. Shift does not capture them, since every scan flop takes SI
 while ``scan_en`` is 1 and the synchronizers are outside the chains. A
 capture mode with one tester clock on every port, which is not part of
 these constraints, would capture them, and must mask the partitions' RX
@@ -412,19 +418,18 @@ of both levels assume these drivers and loads at the pins.
 
 The link pin order is given in runs/link_pin_order.rst, generated by
 ``make pin-order`` (``scripts/pin_order.tcl``) from the partition's routed
-database of P18, with each pin's x position on the partition's south edge
+database of P20b, with each pin's x position on the partition's south edge
 and its pair of capture flops. The four channels are copies of one
 partition, each placed in R0, so a channel's pin lies at the partition's
 origin plus that x. The same script adds the top's positions, here from
-T31's routed top, whose partition places are those of T28 and T34. The per-lane clock-minus-data figures at the capture flops and
-their spread over the 21 lanes are given in runs/lane_skew.rst, generated by
-``make lane-skew-report`` from P18's routed netlist and extraction at SS
-and FF. They are those of the partition alone, from its own pins: a spread
-of 58.4 ps at SS against the limit of 60 ps, with the 42 capture flops'
-clock skew at 34.3 ps over its 30 ps share (Section 12). The top's port buffers
-add each channel's own share. Over the whole path, from the top's pins, the
-own check ``lane-skew`` measured a spread of 60.6 ps at SS on T31 and on
-T34.
+T36's routed top. The per-lane clock-minus-data figures at the capture
+flops and their spread over the 21 lanes are given in runs/lane_skew.rst,
+generated by ``make lane-skew-report`` from P20b's routed netlist and
+extraction at SS and FF. They are those of the partition alone, from its
+own pins: a spread of 21.5 ps at SS against the limit of 60 ps, with the
+42 capture flops' clock skew at 12.8 ps. The top's port buffers add each
+channel's own share. Over the whole path, from the top's pins, the own
+check ``lane-skew`` measured a spread of 24.2 ps at SS on T36.
 
 11. Deviations
 ==============
@@ -447,28 +452,22 @@ RX FIFO width          43 bits, one more than the 42 bits of       Sections 4.1
 12. Open items
 ==============
 
-Both levels are signed off (runs P18 and T34). The misses of the
-project's own checks on T34 are given below. Each stands in
-``signoff/pending`` with its cause, its attempts and its best figure, and
-each figure will be replaced by that of the next top run.
+Both levels are signed off (runs P20b and T36). The misses of the
+project's own checks on T36 are given below. Each stands in
+``signoff/pending`` with its cause, its attempts and its best figure.
 
 =========================  ====================================================  =====
 Item                       Miss                                                  Run
 =========================  ====================================================  =====
-flat timing                function setup -6 ps at ``rdo_tdata[29]`` (3          T34
-                           endpoints), function hold -3 ps at one input
-                           buffer register, shift hold -157 ps inside
-                           ``u_chan1`` (``u_fifo.rd_word[17]``), of which
-                           173 misses at scan flops' D, 26 at synchronizers
+flat timing                function setup -3 ps at ``rdo_tdata[40]`` (2          T36
+                           endpoints), shift hold -140 ps inside
+                           ``u_chan1`` (``u_fifo.rd_code[0]``), of which
+                           172 misses at scan flops' D, 26 at synchronizers
                            and one at a scan input from ``scan_in[18]``
-``core_clk`` insertion     643.9 ps from the pin against 590 ps, skew 260.9 ps   T34
+``core_clk`` insertion     647.8 ps from the pin against 590 ps, skew 265.4 ps   T36
                            over both levels against 100 ps, partition sink
-                           spread 89.7 ps from its port
-RX insertion               251.2 ps to the capture flops against 200 ps          T34
-lane spread                60.6 ps at SS in two channels against 60 ps; the      T34
-                           42 capture flops' clock skew is 38.9 ps against
-                           its 30 ps share
-utilization                55.0% partition against 54%, 53.0% top against 52%    T34
+                           spread 85.1 ps from its port
+utilization                55.0% partition against 54%, 53.0% top against 52%    T36
 =========================  ====================================================  =====
 
 The timing ECO on the routed database is a stage of the flow. At the top
@@ -478,11 +477,13 @@ threshold voltages and mend hold on the round before's extracted
 parasitics, the last three slew as well. The fourth round gives the port
 registers that stand more than 35 ps before the mean their own clock, a
 chain of small buffers from their leaf net, and swaps flops that launch
-setup misses to SLVT (T34: the eight status and readout state registers
+setup misses to SLVT (T36, as T34: the eight status and readout state registers
 of ``u_batch_control`` and ``u_readout`` behind ``port_clock_0`` and
 ``port_clock_1``, and ``g_bank[0].u_bank.add_from_write_reg``). The top's
 registers are therefore not balanced to one latency after it. At the partition it mends setup by threshold voltage
-swaps alone, which keep the routing, and then the scan inputs' shift hold
-with buffers, routing every net again (P18). The top's bank pipelines
+swaps alone, which keep the routing, puts delay cells on the entry side
+of the RX FIFO's read paths for their shift hold, and then mends the scan
+inputs' shift hold with buffers, each of the last two routing every net
+again (P20b). The top's bank pipelines
 stand near the centre rather than beside their SRAMs. The cell count of
-114,970 (4 x 12,577 in P18 and 64,662 in T34) is over the planned 98,000.
+115,353 (4 x 12,682 in P20b and 64,625 in T36) is over the planned 98,000.

@@ -184,6 +184,18 @@ T35b   top     on P19a, outline    global        -99.7 ps    +342.9 ps   -7,029 
                                    ECO round 1
                                    stopped
                                    (GRT-0013)
+P20    chan    link clock tree     routed, ECO,  +23.2 ps    +309.6 ps   0             -28.5 ps  0        0     12,512  2,104      n/r    ba04e5d
+               rebuilt after the   sign-off run
+               tree builder        (shift hold
+                                   at FF)
+P20b   chan    P20 with the RX     routed, ECO   +8.2 ps     +308.3 ps   0             +5.1 ps   0        0     12,682  2,113      1,510  814d6c6
+               FIFO read hold      (170 delay
+               round               cells, full
+                                   reroute),
+                                   signed off
+T36    top     on P20 to its       routed, five  +3.6 ps     met         0             +12.9 ps  0        0     64,625  9,941      5,496  814d6c6
+               route, ECO on       ECO rounds,
+               P20b                signed off
 =====  ======  ==================  ============  ==========  ==========  ============  ========  =======  ====  ======  =========  =====  =======
 
 The runs from P11 on are described in ``closing_fifth_pass.rst``,
@@ -191,8 +203,9 @@ T19 to T25 in ``closing_sixth_pass.rst``, T26 and T27 in
 ``closing_seventh_pass.rst``, P15 and T28 in
 ``closing_eighth_pass.rst``, P16 and T29 in ``closing_ninth_pass.rst``, and
 P18, T31 and T32 in ``closing_tenth_pass.rst``, and T33 and T34 in
-``closing_eleventh_pass.rst``, and the trials P19a, T35a and T35b in
-``closing_twelfth_pass.rst``. The trials were made from uncommitted
+``closing_eleventh_pass.rst``, the trials P19a, T35a and T35b in
+``closing_twelfth_pass.rst``, and P20, P20b and T36 in
+``closing_thirteenth_pass.rst``. The trials were made from uncommitted
 settings (n/c) named there, on the scripts of 1f69a21. T26 was made
 from uncommitted scripts (n/c) that differ from those of T27 in the ECO's repair settings named there. Their
 hold column is the worse of both modes. The hold buffers of T15 and T16
@@ -216,5 +229,5 @@ The bench runs that failed on the way are recorded in ``bench_resets.rst``,
 and the project's own checks on bad inputs in ``own_checks.rst``.
 
 The placed layouts of P4 and T14 are ``qrr_chan_place.png`` and
-``qrr_top_place.png``, and the routed layouts of P18 and T32
+``qrr_top_place.png``, and the routed layouts of P20b and T36
 ``qrr_chan_route.png`` and ``qrr_top_route.png``.

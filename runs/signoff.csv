@@ -1,29 +1,29 @@
 name,figure,value
 qrr_chan,bench_updates_per_cycle,2.025
-qrr_chan,cell_area_um2,2113.24
+qrr_chan,cell_area_um2,2113.39
 qrr_chan,core_area_um2,10660
 qrr_chan,die_area_um2,10886
 qrr_chan,excepted_endpoints,134
 qrr_chan,exceptions,10
-qrr_chan,hold_slack_ns,0.004679
+qrr_chan,hold_slack_ns,0.005095
 qrr_chan,max_delays_ns,1
 qrr_chan,period_ns,1
-qrr_chan,power_mw,38.8806
-qrr_chan,setup_slack_ns,0.01206
+qrr_chan,power_mw,38.8498
+qrr_chan,setup_slack_ns,0.008224
 qrr_chan,synth_cells,10050
 qrr_chan,timed_endpoints,13876
-qrr_chan,wire_length_um,109887
+qrr_chan,wire_length_um,108720
 qrr_top,bench_updates_per_cycle,2.025
-qrr_top,cell_area_um2,9945.62
+qrr_top,cell_area_um2,9941.33
 qrr_top,core_area_um2,122181
 qrr_top,die_area_um2,123017
 qrr_top,excepted_endpoints,40
 qrr_top,exceptions,6
-qrr_top,hold_slack_ns,0.011074
+qrr_top,hold_slack_ns,0.01292
 qrr_top,max_delays_ns,1
 qrr_top,period_ns,1
-qrr_top,power_mw,208.877
-qrr_top,setup_slack_ns,0.005223
+qrr_top,power_mw,208.772
+qrr_top,setup_slack_ns,0.003559
 qrr_top,synth_cells,48769
 qrr_top,timed_endpoints,49324
-qrr_top,wire_length_um,896537
+qrr_top,wire_length_um,894634

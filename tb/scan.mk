@@ -35,8 +35,9 @@ SCAN_LIBERTY   = $(foreach vt,LVT RVT SLVT, \
 SCAN_LEFS      = $(foreach vt,L R SL,$(SCAN_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 SCAN_MODELS    := sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv sim/ICGx1_ASAP7_75t_R.sv \
-                  sim/ICGx1_ASAP7_75t_L.sv
-SCAN_PROVIDED  := fakeram_256x128 fakeregfile_64x64 ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L
+                  sim/ICGx1_ASAP7_75t_L.sv sim/ICGx4_ASAP7_75t_R.sv
+SCAN_PROVIDED  := fakeram_256x128 fakeregfile_64x64 ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L \
+                  ICGx4_ASAP7_75t_R
 
 SCAN_VERILATOR_FLAGS := --binary --timing -j 4 --timescale 1ns/1ps \
                         -Wno-lint -Wno-style -Wno-UNOPTFLAT --top-module scan_tb
