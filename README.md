@@ -85,9 +85,9 @@ constraints of both levels in both modes, the clock-domain crossing
 schemes, the four-state Icarus run (`make xcheck`), the scan shift
 simulation, the flow of both levels to GDS, the sign-off of both levels
 (the partition on P20b and the top on T36), and the RX insertion and lane
-spread targets. The integration notes are `doc/integration.rst`. The
-hand-off views (`make handoff-chan`, `make handoff-top`) have not been
-built again from P20b and T36.
+spread targets. The integration notes are `doc/integration.rst`.
+`make handoff` collects the hand-off views of both levels, made from P20b
+and T36 (run at commit b98c2a7, 11 files a level).
 
 What is open: the own checks of clock insertion and skew, flat timing and
 utilization, and the cell count, each in `signoff/pending`. The top's
