@@ -8,15 +8,8 @@
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-# Synthesis of the same inputs gave another top netlist now and then on
-# this machine: in one clean-checkout build, whose top then left the
-# signed-off design, and in three of 16 runs by hand of the top (none of
-# five plain runs, one of two on one thread, two of nine with address space
-# randomization off). With both, each of 14 runs gave the signed-off
-# netlist. Yosys therefore runs on one thread, and with
-# randomization off wherever the kernel allows that.
-YOSYS_WRAP   := $(shell setarch -R true >/dev/null 2>&1 && echo setarch -R)
-YOSYS        ?= YOSYS_MAX_THREADS=1 $(YOSYS_WRAP) yosys
+# Yosys runs through scripts/synth_run.sh, in a fixed folder and environment.
+YOSYS        ?= yosys
 OPENROAD     ?= openroad
 
 # Four threads each, so that several runs can share the machine.

@@ -330,8 +330,11 @@ if {$eco_shift} {
   if {$eco_flop_vt} {
     flop_vt_swaps
   }
-} elseif {$eco_input eq "route"} {
+} elseif {$eco_input eq "route" && !([info exists ::env(ECO_ROUTE_KEEP_BUFFERS)] && $::env(ECO_ROUTE_KEEP_BUFFERS))} {
   repair_timing -setup -repair_tns 100 -max_passes 8
+} elseif {$eco_input eq "route"} {
+  # The round again, after a repair that stopped with GRT-0013 (below).
+  repair_timing -setup -repair_tns 100 -max_passes 8 -skip_buffer_removal
 } else {
   repair_timing -setup -repair_tns 100 -max_passes 8 -skip_buffer_removal -skip_gate_cloning
 }

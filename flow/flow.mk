@@ -109,14 +109,14 @@ chan-check:     $(CHAN_DIR)/place.odb
 # ----------------------------------------------------------------------------
 
 $(CHAN_DIR)/synth.hash: FORCE
-	$(call stamp,$@,$(CHAN_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/config.mk,$(DONT_USE_CELLS) $(ABC_DELAY_PS) $(SYNTH_LIBS))
+	$(call stamp,$@,$(CHAN_RTL) $(FLOW_DIR)/synth.tcl scripts/synth_run.sh $(FLOW_DIR)/config.mk,$(DONT_USE_CELLS) $(ABC_DELAY_PS) $(SYNTH_LIBS))
 
 $(CHAN_DIR)/synth.v: $(CHAN_DIR)/synth.hash
 	LEVEL=qrr_chan OUT_DIR=$(CHAN_DIR) RTL_FILES="$(CHAN_RTL)" SYNTH_LIBS="$(SYNTH_LIBS)" \
 	SYNTH_SEQ_LIB=$(SYNTH_SEQ_LIB) SYNTH_BLACKBOXES="" \
 	ABC_DELAY_PS=$(ABC_DELAY_PS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-	ABC_DRIVER_CELL=$(ABC_DRIVER_CELL) ABC_LOAD_FF=$(ABC_LOAD_FF) \
-	$(YOSYS) -q -l $(CHAN_DIR)/synth.log -c $(FLOW_DIR)/synth.tcl
+	ABC_DRIVER_CELL=$(ABC_DRIVER_CELL) ABC_LOAD_FF=$(ABC_LOAD_FF) YOSYS_BIN=$(YOSYS) \
+	scripts/synth_run.sh
 
 # ----------------------------------------------------------------------------
 # floorplan, power grid, scan, placement
@@ -205,14 +205,14 @@ top-check:     $(TOP_DIR)/place.odb
 	$(TOP_PLACE_ENV) $(OPENROAD_RUN) $(FLOW_DIR)/check_floorplan.tcl
 
 $(TOP_DIR)/synth.hash: FORCE
-	$(call stamp,$@,$(TOP_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/config.mk,$(DONT_USE_CELLS) $(ABC_DELAY_PS) $(SYNTH_LIBS))
+	$(call stamp,$@,$(TOP_RTL) $(FLOW_DIR)/synth.tcl scripts/synth_run.sh $(FLOW_DIR)/config.mk,$(DONT_USE_CELLS) $(ABC_DELAY_PS) $(SYNTH_LIBS))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.hash
 	LEVEL=qrr_top OUT_DIR=$(TOP_DIR) RTL_FILES="$(TOP_RTL)" SYNTH_LIBS="$(SYNTH_LIBS)" \
 	SYNTH_SEQ_LIB=$(SYNTH_SEQ_LIB) SYNTH_BLACKBOXES="qrr_chan" \
 	ABC_DELAY_PS=$(ABC_DELAY_PS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-	ABC_DRIVER_CELL=$(ABC_DRIVER_CELL) ABC_LOAD_FF=$(ABC_LOAD_FF) \
-	$(YOSYS) -q -l $(TOP_DIR)/synth.log -c $(FLOW_DIR)/synth.tcl
+	ABC_DRIVER_CELL=$(ABC_DRIVER_CELL) ABC_LOAD_FF=$(ABC_LOAD_FF) YOSYS_BIN=$(YOSYS) \
+	scripts/synth_run.sh
 
 $(TOP_DIR)/floorplan.hash: $(TOP_DIR)/synth.v $(CHAN_DIR)/views/qrr_chan.lef FORCE
 	$(call stamp,$@,$(TOP_DIR)/synth.v $(CHAN_DIR)/views/qrr_chan.lef $(CHAN_DIR)/views/place/qrr_chan_ss.lib $(TOP_DIR)/synchronizers.txt constraints/qrr_top.func.sdc $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/top_floorplan.tcl $(FLOW_DIR)/config.mk,$(TOP_PLACE_ENV))
@@ -318,6 +318,11 @@ $(2)/route.odb: $(2)/route.hash
 $(2)/eco.hash: $(2)/route.odb FORCE
 	$$(call stamp,$$@,$$< $(9) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/fifo_read_hold.tcl $(FLOW_DIR)/skew.tcl $(FLOW_DIR)/port_skew.tcl,$(8) $(CLOSING_ENV) $(10) $(11) ECO_ROUNDS=$(12))
 
+# A first round whose repair stops with GRT-0013 runs again without buffer
+# removal: in T35b the repair removed a buffer on a net that the slew repair
+# had just edited, and stopped there (GRT-0013, "not present in FastRouteCore
+# structures"); without buffer removal the round ran through and routed
+# clean. A run that does not stop is not changed.
 $(2)/eco.odb: $(2)/eco.hash
 	for round in $$$$(seq 1 $(12)); do \
 	  if [ $$$$round = 1 ]; then input=route; else input=eco_$$$$((round - 1)); fi; \
@@ -325,7 +330,11 @@ $(2)/eco.odb: $(2)/eco.hash
 	  for step in extract repair; do \
 	    if [ $$$$step = extract ]; then log=$$$${output}_extract; else log=$$$$output; fi; \
 	    $(8) $(CLOSING_ENV) $(10) $(11) ECO_ROUND=$$$$round ECO_STEP=$$$$step ECO_INPUT=$$$$input ECO_OUTPUT=$$$$output \
-	      $(ROUTE_RUN) $(7) -log $(2)/$$$$log.log $(FLOW_DIR)/eco.tcl || exit 1; \
+	      $(ROUTE_RUN) $(7) -log $(2)/$$$$log.log $(FLOW_DIR)/eco.tcl || \
+	    { [ $$$$step = repair ] && [ $$$$input = route ] && grep -q "GRT-0013" $(2)/$$$$log.log && \
+	      echo "eco: round $$$$round stopped with GRT-0013 ($(2)/$$$$log.log), run again without buffer removal" && \
+	      $(8) $(CLOSING_ENV) $(10) $(11) ECO_ROUND=$$$$round ECO_STEP=$$$$step ECO_INPUT=$$$$input ECO_OUTPUT=$$$$output \
+	        ECO_ROUTE_KEEP_BUFFERS=1 $(ROUTE_RUN) $(7) -log $(2)/$$$${log}_keep_buffers.log $(FLOW_DIR)/eco.tcl; } || exit 1; \
 	  done; \
 	done
 
