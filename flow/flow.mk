@@ -378,6 +378,13 @@ TOP_ROUTE_ITERATIONS  = 12
 # sink groups that miss setup are clocked later first (flow/skew.tcl), and
 # the later rounds swap threshold voltages and mend hold on the round
 # before's extracted parasitics (below), the last one slew as well.
+# The partition's port registers sit behind one clock gate with 140
+# loads. In P21 the tree builder hung them four buffers below it, up to
+# 73.3 ps after the mean arrival of the partition's registers at SS (port
+# register skew at sign-off, against 50 ps). That gate alone is split into
+# copies among its registers, as the top splits every gate.
+CHAN_GATE_SPLIT = CLOCK_GATE_GROUP=16 CLOCK_GATE_ONLY=u_queue.u_port_gate.u_icg
+
 CHAN_ECO_REPAIR = 1
 TOP_ECO_REPAIR  = 1
 CHAN_ECO_SKEW   = 0
@@ -410,10 +417,14 @@ CHAN_ECO_VT_ROUNDS = 1 2
 # read registers (flow/fifo_read_hold.tcl), with delay cells on the entry
 # side of each path, to FIFO_HOLD_MARGIN_PS. Each cell is taken only where
 # the pin keeps FIFO_HOLD_CELL_PS of setup slack over HOLD_SETUP_MARGIN_PS.
+# The session times a new cell without wires. Routed, the cells of P21b cost
+# 37 to 58 ps each (the first of a chain is driven over a longer wire), and
+# three of them on one pin of the load enable's path left it at -3.9 ps, so
+# each cell is reckoned at 60 ps (40 before).
 CHAN_ECO_FIFO_HOLD_ROUNDS = 2
 FIFO_HOLD_MARGIN_PS = 20
 FIFO_HOLD_CELL      = HB1xp67_ASAP7_75t_R
-FIFO_HOLD_CELL_PS   = 40
+FIFO_HOLD_CELL_PS   = 60
 FIFO_HOLD_MAX_CELLS = 12
 TOP_ECO_VT_ROUNDS  = 2 3 4 5
 # The top's last three swap rounds repair slew as well (flow/eco.tcl):
@@ -451,7 +462,7 @@ TOP_FINAL_INPUTS = constraints/qrr_top.func.sdc $(CLOSING_INPUTS) \
 
 CLOSING_INPUTS = $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/closing.mk
 
-$(eval $(call closing_stages,chan,$(CHAN_DIR),$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),,,10,$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),ROUTE_ITERATIONS=$(CHAN_ROUTE_ITERATIONS),ECO_REPAIR=$(CHAN_ECO_REPAIR) ECO_SKEW=$(CHAN_ECO_SKEW) ECO_SLEW=$(CHAN_ECO_SLEW) ECO_HOLD=$(CHAN_ECO_HOLD) ECO_SHIFT_ROUNDS=$(CHAN_ECO_SHIFT_ROUNDS) ECO_FULL_REROUTE=1 ECO_VT_ROUNDS="$(CHAN_ECO_VT_ROUNDS)" ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS) ECO_FIFO_HOLD_ROUNDS="$(CHAN_ECO_FIFO_HOLD_ROUNDS)" FIFO_HOLD_MARGIN_PS=$(FIFO_HOLD_MARGIN_PS) FIFO_HOLD_CELL=$(FIFO_HOLD_CELL) FIFO_HOLD_CELL_PS=$(FIFO_HOLD_CELL_PS) FIFO_HOLD_MAX_CELLS=$(FIFO_HOLD_MAX_CELLS),$(CHAN_ECO_ROUNDS)))
+$(eval $(call closing_stages,chan,$(CHAN_DIR),$(CHAN_ENV) $(CHAN_GATE_SPLIT),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),,,10,$(CHAN_ENV),constraints/qrr_chan.func.sdc $(CLOSING_INPUTS),ROUTE_ITERATIONS=$(CHAN_ROUTE_ITERATIONS),ECO_REPAIR=$(CHAN_ECO_REPAIR) ECO_SKEW=$(CHAN_ECO_SKEW) ECO_SLEW=$(CHAN_ECO_SLEW) ECO_HOLD=$(CHAN_ECO_HOLD) ECO_SHIFT_ROUNDS=$(CHAN_ECO_SHIFT_ROUNDS) ECO_FULL_REROUTE=1 ECO_VT_ROUNDS="$(CHAN_ECO_VT_ROUNDS)" ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS) ECO_FIFO_HOLD_ROUNDS="$(CHAN_ECO_FIFO_HOLD_ROUNDS)" FIFO_HOLD_MARGIN_PS=$(FIFO_HOLD_MARGIN_PS) FIFO_HOLD_CELL=$(FIFO_HOLD_CELL) FIFO_HOLD_CELL_PS=$(FIFO_HOLD_CELL_PS) FIFO_HOLD_MAX_CELLS=$(FIFO_HOLD_MAX_CELLS),$(CHAN_ECO_ROUNDS)))
 $(eval $(call closing_stages,top,$(TOP_DIR),$(TOP_GRT_ENV),$(TOP_CTS_INPUTS),$(CHAN_DIR)/views/qrr_chan.lef,$(CHAN_DIR)/final.gds,12,$(TOP_FINAL_ENV),$(TOP_FINAL_INPUTS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SKEW=$(TOP_ECO_SKEW) ECO_SLEW=$(TOP_ECO_SLEW) ECO_HOLD=$(TOP_ECO_HOLD) ECO_SHIFT_ROUNDS=$(TOP_ECO_SHIFT_ROUNDS) ECO_VT_ROUNDS="$(TOP_ECO_VT_ROUNDS)" ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS) ECO_FULL_REROUTE=$(TOP_ECO_FULL_REROUTE) ECO_VT_SLEW_ROUNDS="$(TOP_ECO_VT_SLEW_ROUNDS)" ECO_PORT_ROUNDS="$(TOP_ECO_PORT_ROUNDS)" ECO_FLOP_VT_ROUNDS="$(TOP_ECO_FLOP_VT_ROUNDS)" PORT_SKEW_BUFFER=$(PORT_SKEW_BUFFER) PORT_SKEW_MARGIN_PS=$(PORT_SKEW_MARGIN_PS) PORT_SKEW_GROUP_UM=$(PORT_SKEW_GROUP_UM) ECO_FLOP_VT_HOLD_PS=$(ECO_FLOP_VT_HOLD_PS) ECO_SLEW_SPLIT_ROUNDS="$(TOP_ECO_SLEW_SPLIT_ROUNDS)" ECO_SLEW_SPLIT_BUFFER=$(ECO_SLEW_SPLIT_BUFFER),$(TOP_ECO_ROUNDS)))
 
 # Views of the top for the chip, one session per corner as for the partition.

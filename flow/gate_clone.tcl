@@ -57,9 +57,21 @@ proc gate_clone_groups {iterms limit} {
 set gate_limit $::env(CLOCK_GATE_GROUP)
 set gate_copies 0
 set gates_split 0
+# CLOCK_GATE_ONLY, where it is set, names the gates that are split; the
+# others keep the trees that the tree builder gives them.
+set gate_only [expr {[info exists ::env(CLOCK_GATE_ONLY)] ? $::env(CLOCK_GATE_ONLY) : "*"}]
 foreach gate [$block getInsts] {
   set master [$gate getMaster]
   if {![string match ICG* [$master getName]]} {
+    continue
+  }
+  set gate_named 0
+  foreach pattern $gate_only {
+    if {[string match $pattern [$gate getName]]} {
+      set gate_named 1
+    }
+  }
+  if {!$gate_named} {
     continue
   }
   set output [$gate findITerm GCLK]
