@@ -18,9 +18,13 @@ Its function is specified in *nogging-qrr multi-tau q-ring reducer*
 (doc/plan.rst), and its ports and their behaviour in *nogging-qrr interface*
 (doc/interface.rst).
 
-Both levels are signed off: the partition's run P20b and the top's run
-T36, on P20b (runs/closing_thirteenth_pass.rst). Release 1.0 holds the
-earlier runs P18 and T34. Three of the project's own checks still miss
+The last runs signed off at both levels are the partition's run P20b and
+the top's run T36, on P20b (runs/closing_thirteenth_pass.rst); the views
+of the hand-off are theirs. The flow of the current commit synthesizes
+another partition netlist, whose run P21c is signed off, and has not yet
+built the top on it (runs/closing_fourteenth_pass.rst), so the current
+commit does not rebuild those views. Release 1.0 holds the earlier runs
+P18 and T34. Three of the project's own checks still miss
 their targets (Section 12). Sections 2 to 6 still give
 T13's figures where they name T13. Figures below name their run. Those of
 P10 describe the partition's outline and pins, which P14 to P20b keep, and
@@ -452,8 +456,10 @@ RX FIFO width          43 bits, one more than the 42 bits of       Sections 4.1
 12. Open items
 ==============
 
-Both levels are signed off (runs P20b and T36). The misses of the
-project's own checks on T36 are given below. Each stands in
+Both levels are signed off on runs P20b and T36, which the current
+commit's flow does not rebuild: its partition (P21c) is signed off, and
+its top has not been built (runs/closing_fourteenth_pass.rst). The misses
+of the project's own checks on T36 are given below. Each stands in
 ``signoff/pending`` with its cause, its attempts and its best figure.
 
 =========================  ====================================================  =====

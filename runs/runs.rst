@@ -196,6 +196,27 @@ P20b   chan    P20 with the RX     routed, ECO   +8.2 ps     +308.3 ps   0      
 T36    top     on P20 to its       routed, five  +3.6 ps     met         0             +12.9 ps  0        0     64,625  9,941      5,496  814d6c6
                route, ECO on       ECO rounds,
                P20b                signed off
+P19b   chan    P19a's outline on   final         -23.8 ps    +309.1 ps   -31.5 ps      +3.8 ps   n/r      n/r   12,576  2,075      n/r    n/c
+               the scripts of      database,
+               2296dbb (trial)     flow's
+                                   session
+T35c   top     on P19b, T35b's     global route  -89.2 ps    n/r         n/r           -28.7 ps  n/r      n/r   n/r     n/r        n/r    n/c
+               outline, first ECO  -106.6 ps,
+               round without       routed -89.2
+               buffer removal      ps, stopped
+               (trial)             in ECO round
+                                   1
+P21    chan    clean checkout,     routed, ECO,  -2.3 ps     +307.8 ps   -2.3 ps       +0.3 ps   0        0     12,845  2,112      1,741  f83a7f0
+               synthesis in a      sign-off run
+               fixed folder        (setup, port
+                                   register
+                                   skew)
+P21b   chan    P21, port clock     routed, ECO,  -3.9 ps     +307.4 ps   -3.9 ps       +2.3 ps   0        0     12,783  2,111      n/r    n/c
+               gate split          sign-off run
+                                   (setup)
+P21c   chan    P21b, FIFO hold     routed, ECO,  +5.2 ps     +307.8 ps   0             +3.2 ps   0        0     12,818  2,113      1,662  98a521b
+               cells reckoned at   signed off
+               60 ps
 =====  ======  ==================  ============  ==========  ==========  ============  ========  =======  ====  ======  =========  =====  =======
 
 The runs from P11 on are described in ``closing_fifth_pass.rst``,
@@ -204,9 +225,13 @@ T19 to T25 in ``closing_sixth_pass.rst``, T26 and T27 in
 ``closing_eighth_pass.rst``, P16 and T29 in ``closing_ninth_pass.rst``, and
 P18, T31 and T32 in ``closing_tenth_pass.rst``, and T33 and T34 in
 ``closing_eleventh_pass.rst``, the trials P19a, T35a and T35b in
-``closing_twelfth_pass.rst``, and P20, P20b and T36 in
-``closing_thirteenth_pass.rst``. The trials were made from uncommitted
-settings (n/c) named there, on the scripts of 1f69a21. T26 was made
+``closing_twelfth_pass.rst``, P20, P20b and T36 in
+``closing_thirteenth_pass.rst``, and P21 to P21c, T37 and the trials P19b
+and T35c in ``closing_fourteenth_pass.rst``. The trials P19a, T35a and
+T35b were made from uncommitted settings (n/c) named there, on the scripts
+of 1f69a21, and P19b and T35c on those of 2296dbb. P21b was made from the
+scripts of 98a521b with the FIFO hold cells reckoned at 40 ps, as before
+that commit. T26 was made
 from uncommitted scripts (n/c) that differ from those of T27 in the ECO's repair settings named there. Their
 hold column is the worse of both modes. The hold buffers of T15 and T16
 are those of the tree stage. P14 is the first run that signs off a level.

@@ -17,38 +17,53 @@ The specification is `doc/plan.rst`, the ports and their behaviour are in
 
 ## Status
 
-Both levels end **SIGNOFF PASS** in `signoff run` on the partition of run
-P20b and the top of run T36, which this README's figures come from. Three
-of the project's own checks still miss their targets (below), so the
-design is not closed on them. Release 1.0 (tag `v1.0`) holds the earlier
-runs P18 and T34, also signed off.
+The design is **not signed off at the current commit**: its partition is,
+its top has not been built on that partition yet. The last runs that
+ended **SIGNOFF PASS** at both levels, P20b and T36, came from synthesized
+netlists that the current flow no longer gives (below), so the figures of
+the table further down are theirs and are not rebuilt by `make` at this
+commit. Three of the project's own checks miss their targets on T36. Release
+1.0 (tag `v1.0`) holds the earlier runs P18 and T34, also signed off.
 
-- The partition `qrr_chan`, run P20b, ends **SIGNOFF PASS** (28 checks),
-  with setup +8.2 ps at SS and hold +5.1 ps (the worst of both modes and
-  all corners). Its link clock tree is rebuilt after the tree builder, so
-  that the capture flops are three buffers from the pin, and its second
-  ECO round puts delay cells on the RX FIFO's read paths for shift hold
-  (`runs/closing_thirteenth_pass.rst`).
-- The top `qrr_top`, run T36 on P20b, ends **SIGNOFF PASS** (29 checks),
-  with setup +3.6 ps at SS and hold +12.9 ps, port register skew 40.0 ps
-  against 50 ps, and no pin over the slew limit.
+- **Synthesis draws.** A `make signoff` in a fresh clone of 2296dbb with an
+  empty build folder gave P20b's partition byte for byte, but another top
+  netlist from the same RTL, scripts and settings. Yosys's netlist depends
+  on the state of its process (its work folder, output path and
+  environment, its threads and address space randomization). Synthesis
+  now runs through `scripts/synth_run.sh` in a fixed folder and
+  environment, which gave T36's top netlist from three different folders
+  and environments, and a partition netlist other than P20b's
+  (`runs/closing_fourteenth_pass.rst`).
+- **The partition at this commit**, run P21c, ends **SIGNOFF PASS** (29
+  checks) with setup +5.2 ps at SS, hold +3.2 ps (worst of both modes and
+  all corners) and port register skew 33.8 ps. It was built by `make` at
+  98a521b: synthesis to routing by the clean-checkout build of f83a7f0
+  (run P21, whose stages up to routing 98a521b leaves unchanged), the
+  clock tree on by 98a521b. P21 itself failed its sign-off on setup
+  (-2.3 ps) and port register skew (73.3 ps); 98a521b splits the
+  partition's port clock gate among its registers and reckons each FIFO
+  read hold cell at 60 ps of setup slack, which closed both.
+- **The top** has not been built on P21c. T37, the clean-checkout build's
+  top on P21 (T36's netlist, P21's views), went from -207.1 ps of setup
+  once routed to -12.9 ps after its five ECO rounds in the flow's own
+  session (T36: -184.0 to -5.6 ps there, +3.6 ps at sign-off); its first
+  round stopped with GRT-0013 and ran again without buffer removal, as the
+  flow now does. It cannot sign off on P21, which failed. The top on P21c
+  was started at the end of this pass and did not finish.
+- **P20b and T36**, the last runs signed off at both levels, were built
+  by `make` with the scripts of 814d6c6 (P20b: setup +8.2 ps, hold +5.1
+  ps; T36: setup +3.6 ps, hold +12.9 ps, port register skew 40.0 ps),
+  with the synthesized netlists of P18 and T34. Their sign-off figures are
+  in `runs/signoff.csv` and in the table below.
 
-Both runs were built by `make` with the scripts of commit 814d6c6, in one
-build folder: P20 and T36 up to T36's detailed route by the scripts of
-ba04e5d, whose stages up to there 814d6c6 leaves unchanged, and from P20's
-ECO on by 814d6c6 (the record says which stage ran when). The partition's
-synthesis, floorplan and placement, and the top's up to its placement, are
-those of P18 and T34, copied into the build folder, since their inputs are
-unchanged. Both sign-off runs were made with `signoff run --record`, and
-their figures are in `runs/signoff.csv`. The own checks ran on P20b and
-T36 (`make own-checks`, with `scan-sim` run again after its clock gate
-model was added). No clean-checkout `make signoff` has been run on these
-scripts yet. The SRAM views are typical-only, so every figure that rests
-on them is an estimate. The RTL was frozen at commit 2f1fa1e
-(`runs/rtl_freeze.rst`); the one change after it, the RX FIFO's overflow
-report, is listed there.
+The SRAM views are typical-only, so every figure that rests on them is an
+estimate. The RTL was frozen at commit 2f1fa1e (`runs/rtl_freeze.rst`);
+the one change after it, the RX FIFO's overflow report, is listed there.
 
-The targets against the measured results are given below.
+The targets against the measured results of P20b and T36, the last runs
+signed off at both levels, are given below. They are not rebuilt by
+`make` at this commit (see above); P21c's partition figures are in
+`runs/closing_fourteenth_pass.rst`.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -84,13 +99,20 @@ mutation survivors (`make formal`), the mutation check at both levels, the
 constraints of both levels in both modes, the clock-domain crossing
 schemes, the four-state Icarus run (`make xcheck`), the scan shift
 simulation, the flow of both levels to GDS, the sign-off of both levels
-(the partition on P20b and the top on T36), and the RX insertion and lane
-spread targets. The integration notes are `doc/integration.rst`.
-`make handoff` collects the hand-off views of both levels, made from P20b
-and T36 (run at commit b98c2a7, 11 files a level).
+on P20b and T36, the sign-off of the partition of this commit (P21c),
+synthesis that gives one netlist wherever the checkout lies, and the RX
+insertion and lane spread targets (T36). The integration notes are
+`doc/integration.rst`. `make handoff` collects the hand-off views of both
+levels, made from P20b and T36 (run at commit b98c2a7, 11 files a level);
+they are not rebuilt by this commit's flow.
 
-What is open: the own checks of clock insertion and skew, flat timing and
-utilization, and the cell count, each in `signoff/pending`. The top's
+What is open: the top on this commit's partition, and with it a
+clean-checkout `make signoff` that ends SIGNOFF PASS at both levels and
+the hand-off views and own checks of that build; the own checks of clock
+insertion and skew, flat timing and utilization, and the cell count, each
+in `signoff/pending` with its figure on T36. Closure rests on a few
+picoseconds at both levels, so another synthesized netlist of the same RTL
+can miss (P21 did) until the flow keeps more margin. The top's
 register tree reaches its latest sinks 647.8 ps after the pin, which a
 tree built again would have to change. Flat shift hold misses by 140 ps
 inside the partitions on the RX FIFO's paths from the link side to the
@@ -98,11 +120,12 @@ core side, since in shift the top clocks each partition's `core_clk` port
 about 215 ps after its `rx_clk` port, though shift captures none of those
 pins (scan flops' D, synchronizers). Utilization and the cell count stand
 over their targets. An outline sized to the measured cell growth met both
-utilization targets in trials P19a and T35b, within the die area goals;
-the shift hold miss that stopped P19a is the FIFO read path that the
-partition's ECO now mends, and T35b's ECO stop (GRT-0013) went away
-without buffer removal in its first round, but the outline has not been
-built with either change (`runs/closing_thirteenth_pass.rst`). The flow's
+utilization targets in trials P19a and T35b, within the die area goals.
+Built again on the scripts of 2296dbb with the FIFO read hold and without
+buffer removal in the top's first ECO round (trials P19b and T35c, stopped
+in that round, which ran without GRT-0013), its partition missed setup by
+23.8 ps in the flow's own final session, so the outline has not yet given
+a partition that signs off (`runs/closing_fourteenth_pass.rst`). The flow's
 shift repair after the tree does not time gated registers, since it holds
 `scan_en` at 1; the ECO step covers the FIFO read paths only.
 
@@ -148,6 +171,10 @@ The project needs:
   Verilog 13, KLayout, and the ASAP7 platform of the installed flow in
   `$FLOW_HOME/platforms/asap7`.
 - Python 3 (standard library) for the reference model and case generator.
+- `setarch` and `flock` (util-linux), with which `scripts/synth_run.sh`
+  runs synthesis in a fixed folder with address space randomization off.
+  Where the kernel refuses `setarch -R`, synthesis runs without it and
+  says so, and its netlist may then differ from this README's runs.
 - `rumur` (Debian package) for `make model`, and SymbiYosys with Yices for
   `make formal`, both outside CI.
 
@@ -195,6 +222,7 @@ flow stage is redone when the content of its inputs changes.
 | `murphi/` | Murphi models of the barrier and the bank pipeline, with findings |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
+| `scripts/` | synthesis in a fixed folder, CI steps, and the hand-off, report and SRAM crossing scripts |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface and design review |
 | `runs/` | run table, run records and layout pictures |
