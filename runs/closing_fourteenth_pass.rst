@@ -84,7 +84,9 @@ checkout into an absolute output path, from the second checkout into a
 relative one with a 300-character variable added to the environment, and
 from the main checkout with a make's variables set, it gave the top 636d
 each time, T36's netlist. The partition came out as ``1b79``, not P20b's
-``793c``, so no build of this flow gives P20b.
+``793c``, so no build of this flow gives P20b. The clean-checkout build of
+f83a7f0 (section 4) and the CI run of 94c65e8, in a clone under ``/tmp``
+with an empty home folder, gave the same two netlists.
 
 The same commit makes the ECO repeat a first round whose repair stops
 with GRT-0013 without buffer removal (T35b's stop, ``closing_twelfth_
@@ -236,7 +238,11 @@ before round 5                    +3.6 ps             -12.9 ps
 final, flow's session             -5.6 ps (2          -12.9 ps (3
                                   endpoints), hold    endpoints), hold
                                   +3.5 ps             +15.0 ps
-sign-off, setup and hold          +3.6 ps, +12.9 ps   run after this table (below)
+sign-off                          PASS, 29 checks:    FAIL: setup -12.9
+                                  setup +3.6 ps,      ps, port register
+                                  hold +12.9 ps,      skew 65.3 ps,
+                                  port register       levels; hold +12.0
+                                  skew 40.0 ps        ps
 ================================  ==================  ==================
 
 The first round's repair stopped with the router's own line, and the
@@ -256,6 +262,21 @@ after the capturing one (583.2 against 466.5 ps), a clock delay that an
 earlier round gave it for the paths into it. T37 stands on P21, which
 failed its own sign-off, so no run of it can sign off (the ``levels``
 check), and it is not the top of the current flow.
+
+T37's sign-off (run after the make, with ``--record`` in its scratch
+checkout, whose record the project does not keep) ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL qrr_top (not signed off): 26 passed; failed: slack, clocks, levels
+   fail setup: -0.01291 ns, g_bank[0].u_bank.add_data[104]_reg/QN to g_bank[0].u_bank.write_sum[127]_reg/D; 3 of 24564 endpoints miss
+   fail port_skew: 0.06525 ns (at most 0.05), status_overflow[3]_reg/CLK at 0.5693, mean 0.504; 6 of 91 port registers over
+   fail levels: build/signoff/qrr_chan/report.json says FAIL
+
+Six port registers are over the bar, late, up to 65 ps after the mean
+(``status_overflow[3]``); the ECO's port round (``flow/port_skew.tcl``)
+moves early registers only and reports late ones. The own checks were
+not run on T37.
 
 The top on P21c (T38) was started from its clock tree (-25.4 ps after the
 tree, T37 -34.8 ps) in the build folder of P21c, and was stopped at the

@@ -217,6 +217,18 @@ P21b   chan    P21, port clock     routed, ECO,  -3.9 ps     +307.4 ps   -3.9 ps
 P21c   chan    P21b, FIFO hold     routed, ECO,  +5.2 ps     +307.8 ps   0             +3.2 ps   0        0     12,818  2,113      1,662  98a521b
                cells reckoned at   signed off
                60 ps
+T37    top     on P21, clean       routed, five  -12.9 ps    +305.7 ps   -18.0 ps      +12.0 ps  0        0     65,175  10,005     5,781  f83a7f0
+               checkout of         ECO rounds
+               f83a7f0 (T36's      (round 1
+               netlist)            again
+                                   without
+                                   buffer
+                                   removal),
+                                   sign-off run
+                                   (setup, port
+                                   register
+                                   skew,
+                                   levels)
 =====  ======  ==================  ============  ==========  ==========  ============  ========  =======  ====  ======  =========  =====  =======
 
 The runs from P11 on are described in ``closing_fifth_pass.rst``,

@@ -48,7 +48,8 @@ commit. Three of the project's own checks miss their targets on T36. Release
   once routed to -12.9 ps after its five ECO rounds in the flow's own
   session (T36: -184.0 to -5.6 ps there, +3.6 ps at sign-off); its first
   round stopped with GRT-0013 and ran again without buffer removal, as the
-  flow now does. It cannot sign off on P21, which failed. The top on P21c
+  flow now does. Its sign-off failed on setup (-12.9 ps), port register
+  skew (65.3 ps) and on P21's own failure. The top on P21c
   was started at the end of this pass and did not finish.
 - **P20b and T36**, the last runs signed off at both levels, were built
   by `make` with the scripts of 814d6c6 (P20b: setup +8.2 ps, hold +5.1
