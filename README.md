@@ -36,10 +36,11 @@ commit. Three of the project's own checks miss their targets on T36. Release
   (`runs/closing_fourteenth_pass.rst`).
 - **The partition at this commit**, run P21c, ends **SIGNOFF PASS** (29
   checks) with setup +5.2 ps at SS, hold +3.2 ps (worst of both modes and
-  all corners) and port register skew 33.8 ps. It was built by `make` at
-  98a521b: synthesis to routing by the clean-checkout build of f83a7f0
-  (run P21, whose stages up to routing 98a521b leaves unchanged), the
-  clock tree on by 98a521b. P21 itself failed its sign-off on setup
+  all corners) and port register skew 33.8 ps. It was built by `make` in
+  one build folder: synthesis to placement by the clean-checkout build of
+  f83a7f0 (run P21, whose stages up to placement 98a521b leaves
+  unchanged), the clock tree to routing from the files that 98a521b then
+  committed, and the ECO on by 98a521b. P21 itself failed its sign-off on setup
   (-2.3 ps) and port register skew (73.3 ps); 98a521b splits the
   partition's port clock gate among its registers and reckons each FIFO
   read hold cell at 60 ps of setup slack, which closed both.
