@@ -278,9 +278,11 @@ Six port registers are over the bar, late, up to 65 ps after the mean
 moves early registers only and reports late ones. The own checks were
 not run on T37.
 
-The top on P21c (T38) was started from its clock tree (-25.4 ps after the
-tree, T37 -34.8 ps) in the build folder of P21c, and was stopped at the
-end of this pass before it finished.
+The top on P21c (T38) was started from its clock tree in the build folder
+of P21c: -25.4 ps after the tree (T37 -34.8 ps), and at global routing
+-213.2 ps over 210 endpoints with hold at -59.1 ps (T37 -154.4 ps and
++0.3 ps, T36 -170.4 ps). It was stopped in its detailed routing at the end
+of this pass; its databases up to global routing stay in that folder.
 
 7. Outline trial on the current scripts (P19b, T35c)
 ----------------------------------------------------

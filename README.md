@@ -51,7 +51,8 @@ commit. Three of the project's own checks miss their targets on T36. Release
   round stopped with GRT-0013 and ran again without buffer removal, as the
   flow now does. Its sign-off failed on setup (-12.9 ps), port register
   skew (65.3 ps) and on P21's own failure. The top on P21c
-  was started at the end of this pass and did not finish.
+  (T38) was started at the end of this pass and stopped in its detailed
+  routing; it reached global routing at -213.2 ps (T37 -154.4 ps).
 - **P20b and T36**, the last runs signed off at both levels, were built
   by `make` with the scripts of 814d6c6 (P20b: setup +8.2 ps, hold +5.1
   ps; T36: setup +3.6 ps, hold +12.9 ps, port register skew 40.0 ps),
