@@ -104,7 +104,7 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["rx_rst_n"]
 to     = ["u_rx_reset.stage1_reg", "u_rx_reset.stage2_reg", "u_rx_reset_seen.stage1_reg"]
-reason = "raw link reset, released through the reset synchronizer of rx_clk and seen by core_clk through a plain two-flop synchronizer"
+reason = "raw link reset, asserted asynchronously and released through the reset synchronizer of rx_clk, which stops the writes and holds the clear acknowledge low, and seen by core_clk through a plain two-flop synchronizer, which stops the reads and raises the clear request; only the request, through its own synchronizer, moves the write pointer, so the two paths need no order between them"
 
 # ----------------------------------------------------------------------------
 # scan

@@ -77,23 +77,34 @@ module qrr_rx_fifo (
   assign write       = wr_valid && !full && !request_seen;
   assign wr_bin_next = wr_bin + 5'd1;
 
-  // pointer, loss mark and clear acknowledge
+  // write pointer
+  // An RX reset keeps the pointer: the capture register reports idle words
+  // from the first rx_clk edge of the reset, so the writes stop. Only the
+  // clear request sets the pointer to 0, and the core side raises the request
+  // in the cycle in which it stops reading, so the pointer never jumps under
+  // a running read side, whatever the delays of the two paths of rx_rst_n.
+  always_ff @(posedge rx_clk) begin
+    if (request_seen) begin
+      wr_bin  <= 5'd0;
+      wr_gray <= 5'd0;
+    end else if (write) begin
+      wr_bin  <= wr_bin_next;
+      wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+    end
+  end
+
+  // loss mark and clear acknowledge
+  // The acknowledge waits for the RX domain to leave reset.
   always_ff @(posedge rx_clk) begin
     if (!rx_rst_n) begin
-      wr_bin       <= 5'd0;
-      wr_gray      <= 5'd0;
       clear_ack    <= 1'b0;
       loss_pending <= 1'b1;
     end else if (request_seen) begin
-      wr_bin       <= 5'd0;
-      wr_gray      <= 5'd0;
       clear_ack    <= 1'b1;
       loss_pending <= 1'b1;
     end else begin
       clear_ack <= 1'b0;
       if (write) begin
-        wr_bin       <= wr_bin_next;
-        wr_gray      <= wr_bin_next ^ (wr_bin_next >> 1);
         loss_pending <= 1'b0;
       end else if (wr_valid) begin
         loss_pending <= 1'b1;
