@@ -62,6 +62,7 @@ CI_STEPS = \
   "function_chan=$(SIGNOFF) run signoff/qrr_chan.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_chan" \
   "function_top=$(SIGNOFF) run signoff/qrr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top" \
   "xcheck=$(MAKE) xcheck" \
+  "fifo_reset=$(MAKE) fifo-reset" \
   "chan_place=$(MAKE) chan-place" \
   "chan_check_place=$(MAKE) chan-check-place" \
   "chan_check_floorplan=$(MAKE) chan-check" \

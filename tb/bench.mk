@@ -104,3 +104,30 @@ formal:
 	  FORMAL_MUTANTS=$(abspath $(FORMAL_DIR))/mutants \
 	    sby -f -j $(BENCH_THREADS) --prefix $(FORMAL_DIR)/$$proof tests/formal/$$proof.sby || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# RX FIFO against skewed link reset paths
+# ----------------------------------------------------------------------------
+
+# FIFO_RESET_RTL selects the FIFO source, so an earlier copy can be run
+# against the same grid.
+FIFO_RESET_DIR   := $(BENCH_DIR)/fifo_reset
+FIFO_RESET_RTL   ?= rtl/chan/qrr_rx_fifo.sv
+FIFO_RESET_FILES  = rtl/common/qrr_pkg.sv rtl/common/qrr_sync.sv rtl/common/qrr_reset_sync.sv \
+                    rtl/common/qrr_clock_gate.sv rtl/chan/qrr_rx_capture.sv $(FIFO_RESET_RTL) \
+                    sim/ICGx1_ASAP7_75t_R.sv tb/fifo_reset_tb.sv
+
+.PHONY: fifo-reset
+
+# A run passes only on the bench's own FIFO RESET PASS and a zero exit.
+fifo-reset:
+	@mkdir -p $(FIFO_RESET_DIR)
+	@echo "fifo_reset: $(FIFO_RESET_RTL)"
+	@iverilog -g2012 -o $(FIFO_RESET_DIR)/fifo_reset_tb.vvp -s fifo_reset_tb $(FIFO_RESET_FILES) \
+	  > $(FIFO_RESET_DIR)/build.log 2>&1 || { tail -n 20 $(FIFO_RESET_DIR)/build.log; echo "FIFO RESET FAIL"; exit 1; }
+	@vvp -n $(FIFO_RESET_DIR)/fifo_reset_tb.vvp > $(FIFO_RESET_DIR)/fifo_reset.log 2>&1; status=$$?; \
+	grep -E '^(fifo_reset:|FIFO RESET)' $(FIFO_RESET_DIR)/fifo_reset.log; \
+	if [ $$status -ne 0 ] || ! grep -qx 'FIFO RESET PASS' $(FIFO_RESET_DIR)/fifo_reset.log; then \
+	  grep -qx 'FIFO RESET FAIL' $(FIFO_RESET_DIR)/fifo_reset.log || { tail -n 5 $(FIFO_RESET_DIR)/fifo_reset.log; echo "FIFO RESET FAIL"; }; \
+	  exit 1; \
+	fi
