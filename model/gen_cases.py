@@ -31,7 +31,8 @@ CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests
 #   link IDLE        [31:0] RX cycles
 #   link SYNC        [31:0] synchronization point
 #   link RESET       [59:56] edges, [55:40] delay ps, [39:28] release ps,
-#                    [27] probe, [23:16] probe operation number
+#                    [27] probe, [23:16] probe operation number,
+#                    [15:0] edges of a long reset, in place of [59:56]
 #   link LOOP        [47:32] entries, [31:0] repetitions
 #   link AFTER       [39:0] ps after the last synchronization point
 #   link READOUT     [31:0] readouts to see completed
@@ -84,7 +85,7 @@ TREADY_STALL = 3
 
 # quiet times in RX cycles, and the barrier timeout in core cycles
 QUIET = {"batch": 2400, "clear": 2500, "readout": 18900}
-BARRIER_TIMEOUT = 8192
+BARRIER_TIMEOUT = 4400
 
 # Links released from one synchronization point send their markers within a
 # few RX cycles of each other. Their quiet time follows from that skew in the
@@ -189,10 +190,11 @@ class Case:
         In the first RX cycle after release the link sends a readout header
         with the next operation number, which the block must discard.
         """
+        short_edges, long_edges = (edges, 0) if edges < 16 else (0, edges)
         self.links[link].append(
-            field(LINK_RESET, 60, 4) | field(edges, 56, 4) | field(delay_ps, 40, 16)
+            field(LINK_RESET, 60, 4) | field(short_edges, 56, 4) | field(delay_ps, 40, 16)
             | field(release_ps, 28, 12) | field(int(probe), 27, 1)
-            | field(self.number, 16, 8))
+            | field(self.number, 16, 8) | field(long_edges, 0, 16))
         if self.modelled:
             self.model.link_reset(link)
 
@@ -244,6 +246,33 @@ class Case:
         self.links[link].append(field(LINK_READOUT, 60, 4) | readouts)
         self.idle(link, READOUT_MARGIN)
 
+    def packet(self, link, kind, number, pixels=None, frame_pairs=None):
+        if kind == "batch":
+            self.send(link, qm.FRAME_CONFIG, qm.batch_start_header(number, pixels))
+            for value in frame_pairs:
+                self.send(link, qm.FRAME_CONFIG, value)
+        elif kind == "clear":
+            self.send(link, qm.FRAME_CONFIG, qm.bin_clear_header(number))
+        else:
+            self.send(link, qm.FRAME_CONFIG, qm.readout_header(number))
+
+    def reset_across(self, link, kind, number, edges, lead=8, pixels=None, frame_pairs=None):
+        """A long link reset across one operation packet, which is lost.
+
+        The link first idles for 32 RX cycles, so its last word has left the
+        FIFO before the reset. The reset is asserted in the next idle cycle
+        and holds for edges RX cycles. The packet follows lead idle cycles
+        later, so the block discards every word of it.
+        """
+        assert edges > 1 + lead + (qm.LAGS + 1 if kind == "batch" else 1) + 16
+        self.idle(link, 32)
+        self.idle(link, 1)
+        self.link_reset(link, delay_ps=500, edges=edges)
+        self.modelled = False
+        self.idle(link, lead)
+        self.packet(link, kind, number, pixels, frame_pairs)
+        self.modelled = True
+
     def operation(self, kind, links=range(qm.LINKS), pixels=None, frame_pairs=None,
                   skew_ps=None, quiet=True, sync=True, extra_quiet=0):
         """One operation packet on each link, then its quiet time.
@@ -262,14 +291,7 @@ class Case:
         for link in order:
             if skew_ps is not None:
                 self.after(link, skew_ps[link])
-            if kind == "batch":
-                self.send(link, qm.FRAME_CONFIG, qm.batch_start_header(number, pixels))
-                for value in frame_pairs:
-                    self.send(link, qm.FRAME_CONFIG, value)
-            elif kind == "clear":
-                self.send(link, qm.FRAME_CONFIG, qm.bin_clear_header(number))
-            else:
-                self.send(link, qm.FRAME_CONFIG, qm.readout_header(number))
+            self.packet(link, kind, number, pixels, frame_pairs)
             if quiet == "spec":
                 self.idle(link, QUIET[kind] + extra_quiet)
             elif quiet and kind == "readout":
@@ -1266,6 +1288,171 @@ def run_overflow_core():
     return overflow_finish(case)
 
 
+def run_timeout_quiet():
+    """A barrier timeout against the quiet time of the links that kept it.
+
+    Link 3 is in reset across its batch start packet, so the operation
+    starts at the timeout without partition 3. Links 0 to 2 keep the
+    specified quiet time and then send 300 one-pixel runs at full rate.
+    The timeout must have released their partitions by then, or the held
+    RX FIFOs overflow. Partition 3 rejoins at the readout, which holds the
+    data of links 0 to 2 alone, and counts again in the next batch.
+    """
+    case = Case("timeout_quiet", 81)
+    case.power_up(watchdog_us=250)
+    pixels = 300
+    for link in range(qm.LINKS):
+        case.load_map(link, [(7 * pixel + 3 * link) % 32 for pixel in range(pixels)])
+    case.bin_clear(quiet="spec")
+
+    # batch start lost on link 3
+    pairs = case.random_frame_pairs()
+    number = case.number
+    case.number = (number + 1) & 0xFF
+    case.sync()
+    case.reset_across(3, "batch", number, edges=100, pixels=pixels, frame_pairs=pairs)
+    for link in range(3):
+        case.packet(link, "batch", number, pixels, pairs)
+        case.idle(link, QUIET["batch"])
+    case.model.expire()
+    for link in range(3):
+        for pixel in range(pixels):
+            case.pixel(link, case.random_pixel())
+    case.sync()
+    case.resync([3])
+    assert case.model.status() == 0x800
+    case.check_status()
+    case.readout()
+
+    case.batch_start(8, case.random_frame_pairs())
+    case.sync()
+    for link in range(qm.LINKS):
+        for pixel in range(8):
+            case.pixel(link, case.random_pixel())
+    case.readout(sync=False)
+    case.end()
+    return case
+
+
+def run_lost_operation():
+    """Every marker of one readout lost, then a leap over it.
+
+    Each link is in reset for 200 RX cycles across its readout packet, so
+    no partition delivers a marker of that operation. After the readout
+    quiet time the next batch start is two numbers ahead of the last
+    completed operation, so each of its markers sets the marker error and
+    puts its partition out of step, and that batch is discarded. With no
+    partition left in step, the next readout opens its barrier by a leap
+    and holds the first batch. The readout after it holds the last batch.
+    """
+    case = Case("lost_operation", 82)
+    case.power_up(watchdog_us=250)
+    maps = [case.random_map(20, list(range(32)), run_max=3) for _ in range(qm.LINKS)]
+    for link in range(qm.LINKS):
+        case.load_map(link, maps[link])
+    case.bin_clear()
+    case.batch_start(20, case.random_frame_pairs())
+    case.sync()
+    for link in range(qm.LINKS):
+        for pixel in range(20):
+            case.pixel(link, case.random_pixel())
+
+    # readout lost on every link
+    number = case.number
+    case.number = (number + 1) & 0xFF
+    case.sync()
+    hold = 200
+    lead = 100
+    settle = 64
+    for link in range(qm.LINKS):
+        case.reset_across(link, "readout", number, edges=hold, lead=lead)
+        case.idle(link, hold - lead)
+        case.resync([link], settle=settle)
+        case.idle(link, QUIET["readout"] - (hold - lead) - settle - 1)
+    case.check_status()
+
+    for _ in range(2):
+        case.batch_start(20, case.random_frame_pairs())
+        case.sync()
+        for link in range(qm.LINKS):
+            for pixel in range(20):
+                case.pixel(link, case.random_pixel())
+        case.check_status()
+        case.readout(sync=False)
+    assert [operation[1] for operation in case.model.top.operations] == [0, 1, 4, 5, 6]
+    assert case.model.top.marker_error
+    case.end()
+    return case
+
+
+def rejoin_round(case, link, lag, pixels):
+    """A partition falls out of step, then rejoins at a batch start.
+
+    The link is in reset across its batch start packet, so the operation
+    starts at the timeout without its partition. Every link then sends the
+    next batch start, this link lag RX cycles after the others. A marker
+    that joins in the cycle in which the batch start starts and ends must
+    be released with the others and raise no marker error.
+    """
+    others = [k for k in range(qm.LINKS) if k != link]
+    pairs = case.random_frame_pairs()
+    # BARRIER_TIMEOUT RX cycles last twice the timeout, so the operation
+    # has started before the other links go on
+    timeout_quiet = BARRIER_TIMEOUT
+    number = case.number
+    case.number = (number + 1) & 0xFF
+    case.sync()
+    case.reset_across(link, "batch", number, edges=100, pixels=2, frame_pairs=pairs)
+    for k in others:
+        case.packet(k, "batch", number, 2, pairs)
+        case.idle(k, QUIET_SYNCED["batch"] + timeout_quiet)
+    case.model.expire()
+    for k in others:
+        for pixel in range(2):
+            case.pixel(k, case.random_pixel())
+    case.sync()
+    case.resync([link])
+
+    # Links idle at a synchronization point that the core side passes last
+    # leave it in the same RX cycle, which sets the lag exactly.
+    case.sync()
+    case.core_wait(100)
+    number = case.number
+    case.number = (number + 1) & 0xFF
+    case.sync()
+    case.idle(link, lag)
+    for k in range(qm.LINKS):
+        case.packet(k, "batch", number, pixels, pairs)
+        case.idle(k, QUIET_SYNCED["batch"])
+    for k in range(qm.LINKS):
+        for pixel in range(pixels):
+            case.pixel(k, case.random_pixel())
+    case.check_status()
+
+
+# (link, lag) of each round. With the RX clocks in phase, a lag of 1 RX
+# cycle on links 1 to 3 and of 2 RX cycles on links 0, 1 and 3 brings the
+# lagging marker to the top in the cycle in which the batch start runs.
+# The other lags of link 2 are kept as neighbours of that cycle.
+REJOIN_ROUNDS = ((2, 0), (2, 1), (2, 2), (2, 3), (0, 2), (1, 1), (1, 2), (3, 1), (3, 2))
+
+
+def run_rejoin_start(rounds=REJOIN_ROUNDS, name="rejoin_start"):
+    """Partitions rejoin at a batch start, their markers lagging the others."""
+    case = Case(name, 83)
+    case.power_up(watchdog_us=300)
+    maps = [case.random_map(16, list(range(32)), run_max=3) for _ in range(qm.LINKS)]
+    for link in range(qm.LINKS):
+        case.load_map(link, maps[link])
+    case.bin_clear()
+    for link, lag in rounds:
+        rejoin_round(case, link, lag, 5)
+    assert case.model.status() == sum(1 << (8 + link) for link in set(k for k, _ in rounds))
+    case.readout()
+    case.end()
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "results": run_results,
@@ -1278,6 +1465,9 @@ RUNS = {
     "overflow_reset": run_overflow_reset,
     "overflow_early": run_overflow_early,
     "overflow_core": run_overflow_core,
+    "timeout_quiet": run_timeout_quiet,
+    "lost_operation": run_lost_operation,
+    "rejoin_start": run_rejoin_start,
 }
 
 

@@ -440,6 +440,15 @@ class Top:
         self.arrived.append(link)
 
     def _marker(self, link, marker):
+        # While no port is in step, a marker 2 to 128 ahead opens an idle
+        # barrier, and the operations in between are skipped.
+        ahead = (marker.number - self.last_completed) & 0xFF
+        if not self.arrived and 2 <= ahead <= 128 and not any(self.in_step):
+            self.last_completed = (marker.number - 1) & 0xFF
+            self.in_step[link] = True
+            self._arrive(link, marker)
+            return
+
         # A port in step with any number but the next one raises the marker
         # error and falls out of step, and the out-of-step rules then decide
         # on the same marker.
@@ -585,6 +594,25 @@ def _self_check():
     # one pixel of two photons per frame over 100 pairs gives g2 of 1.0
     _, g2 = normalize((400, 160000, 200, 200), 1, False, 100)
     assert g2 == 0x3F800000
+
+    # every marker of operation 1 lost: the markers of operation 2 put every
+    # port out of step, and operation 3 opens by a leap, while a marker
+    # behind the last operation opens nothing
+    top = Top()
+    for link in range(LINKS):
+        top.accept(link, Marker(MARKER_BIN_CLEAR, 0))
+    for link in range(LINKS):
+        top.accept(link, Marker(MARKER_BATCH_START, 2))
+    top.process()
+    assert [op[1] for op in top.operations] == [0] and top.marker_error
+    assert not any(top.in_step)
+    top.accept(0, Marker(MARKER_READOUT, 200))
+    top.process()
+    assert top.arrived == [] and not any(top.in_step)
+    for link in range(LINKS):
+        top.accept(link, Marker(MARKER_BATCH_START, 3))
+    top.process()
+    assert [op[1] for op in top.operations] == [0, 3] and all(top.in_step)
     print("qrr_model self-check passed")
 
 

@@ -366,7 +366,7 @@ module qrr_tb;
             fail($sformatf("link %0d: reset requested while one is running", n));
           end
           reset_at[n] = capture_time + entry[55:40] / 1000.0;
-          reset_edges[n] = int'(entry[59:56]);
+          reset_edges[n] = entry[15:0] != 16'd0 ? int'(entry[15:0]) : int'(entry[59:56]);
           reset_release[n] = entry[39:28] / 1000.0;
           reset_probe[n] = entry[27];
           reset_number[n] = entry[23:16];

@@ -28,7 +28,10 @@ module qrr_batch_control
   output logic                  status_marker_error
 );
 
-  localparam int TIMEOUT_CYCLES = 8192;
+  // The timeout covers the packet skew S and the spread of partition
+  // latencies, and ends every operation that starts at it before the quiet
+  // time of the first sender runs out (specification, Section 3.4).
+  localparam int TIMEOUT_CYCLES = 4400;
 
   typedef enum logic [1:0] {
     PHASE_IDLE,
@@ -52,10 +55,12 @@ module qrr_batch_control
   logic                  chosen_marker;
   logic [3:0]            chosen_type;
   logic [7:0]            next_number;
+  logic [7:0]            chosen_ahead;
   logic [PARTITIONS-1:0] head_next;
   logic [PARTITIONS-1:0] head_last;
   logic                  rejoin;
   logic                  joins;
+  logic                  leaps;
   logic                  drop;
   logic                  wrong_number;
   logic                  wrong_type;
@@ -117,6 +122,7 @@ module qrr_batch_control
   end
 
   assign chosen_type   = chosen.data[127:124];
+  assign chosen_ahead  = chosen.data[7:0] - last_number;
 
   // ---------------------------------------------------------------------------
   // marker decisions
@@ -128,13 +134,24 @@ module qrr_batch_control
   // of step, because its sender has missed an operation and its following
   // updates belong to another period. A port in step that sends anything but
   // the next number also raises the marker error.
+  //
+  // While no port is in step, the senders' numbers cannot be followed any
+  // more, for example after RX resets removed every marker of an operation.
+  // A marker 2 to 128 ahead of the last finished operation then opens the
+  // barrier, and the last number becomes its number minus one. A late marker
+  // is never ahead, so it is never paired with the next operation.
   assign joins        = (grant & head_next) != '0;
+  assign leaps        = chosen_marker
+                     && phase == PHASE_IDLE
+                     && in_step == '0
+                     && chosen_ahead >= 8'd2
+                     && chosen_ahead <= 8'd128;
   assign rejoin       = (grant & head_last) != '0;
-  assign drop         = chosen_marker && !joins && !rejoin;
+  assign drop         = chosen_marker && !joins && !rejoin && !leaps;
   assign wrong_number = chosen_marker && chosen_in_step && !joins;
   assign wrong_type   = joins && phase == PHASE_BARRIER && chosen_type != operation;
-  assign joined       = grant & head_next;
-  assign control_pop  = grant & ~head_next;
+  assign joined       = leaps ? grant : grant & head_next;
+  assign control_pop  = grant & ~joined;
 
   assign arrived_next = arrived | joined;
   assign barrier_met  = (in_step & ~arrived) == '0;
@@ -151,13 +168,15 @@ module qrr_batch_control
   assign finish = (start && operation == CTL_BATCH_START)
                || (phase == PHASE_RUN && sweep_done);
 
-  assign release_pop = finish ? arrived : '0;
+  // A marker that joins in the cycle in which the operation ends, which a
+  // batch start allows, is released with the others.
+  assign release_pop = finish ? arrived_next : '0;
 
   // ---------------------------------------------------------------------------
   // port state
   // ---------------------------------------------------------------------------
 
-  assign in_step_marker = (joins || rejoin) ? (in_step | grant)
+  assign in_step_marker = (joins || leaps || rejoin) ? (in_step | grant)
                         : drop              ? (in_step & ~grant)
                         : in_step;
 
@@ -199,9 +218,12 @@ module qrr_batch_control
       case (phase)
         PHASE_IDLE: begin
           timer <= '0;
-          if (joins) begin
+          if (joins || leaps) begin
             phase     <= PHASE_BARRIER;
             operation <= chosen_type;
+          end
+          if (leaps) begin
+            last_number <= chosen.data[7:0] - 8'd1;
           end
         end
         PHASE_BARRIER: begin
