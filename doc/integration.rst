@@ -253,15 +253,18 @@ Reset           Minimum length    Synchronizers                         Clears
 ``core_rst_n``  4 rising edges    ``u_core_reset`` in the top and in    the core domain of both levels,
                 of ``core_clk``   every partition, two flops with       and it requests a clear of
                                   asynchronous reset                    every RX FIFO
-``rxN_rst_n``   4 rising edges    ``u_rx_reset`` of partition N on      link N's capture and write
-                of ``rxN_clk``    ``rx_clk``, two flops with            side, and through the clear
-                                  asynchronous reset, and               handshake its FIFO and open run
-                                  ``u_rx_reset_seen`` on ``core_clk``,
+``rxN_rst_n``   4 rising edges    ``u_rx_reset`` of partition N on      link N's capture register, which
+                of ``rxN_clk``    ``rx_clk``, two flops with            stops the writes, and through the
+                                  asynchronous reset, and               clear handshake its FIFO and open
+                                  ``u_rx_reset_seen`` on ``core_clk``,  run
                                   two flops without reset
 ==============  ================  ====================================  ===============================
 
 The resets may overlap in any order, and a core reset decides the result.
-The bring-up order is:
+The two synchronizers of ``rxN_rst_n`` need no delay relation between them,
+because the FIFO's write pointer moves only under the clear request, which
+``u_rx_reset_seen`` raises after the reads have stopped. The bring-up order
+is:
 
 #. Run ``core_clk`` and every ``rxN_clk``, since each reset length counts
    edges of its own clock and a FIFO clear completes only while its link

@@ -126,7 +126,10 @@ dropped and flagged in ``status_overflow``.
 --------------
 
 The links have no back-pressure. Idle words may be sent at any time, and a
-partition accepts every other word while its RX FIFO has room. A sender
+partition accepts every other word while its RX FIFO has room. The
+forwarded clock ``rxN_clk`` may stop and restart between words. A word is
+written into the RX FIFO on the second rising edge after its first half, so
+the last two words before a stop are written after the restart. A sender
 must keep the quiet times of *nogging-qrr multi-tau q-ring reducer*,
 Section 3.4, after each of its own operation packets. The packet skew S of
 that section is measured at the link pins, between the last words of the
@@ -173,7 +176,9 @@ release of a reset is the rising edge of its raw input, and the logic behind
 it leaves reset on the second or third rising edge of its clock after the
 release.
 
-The ports during and after a core reset are given below.
+The outputs take their reset values at the first rising edge of
+``core_clk`` after the assertion of a core reset. The ports during and after
+a core reset are given below.
 
 =====================  ===================  ====================================
 Port                   During reset         After release
@@ -235,7 +240,9 @@ status flags                     unchanged, except that
 other links and the top          unaffected
 ===============================  ============================================
 
-The core side sees ``rx_rst_n`` low through a synchronizer of its own, so an
+The core side sees ``rx_rst_n`` low through a synchronizer of its own and
+stops reading before it requests the FIFO clear. The FIFO's write pointer
+keeps its value through the reset and is set to 0 only by the clear, so an
 RX reset that is asserted at any moment can never deliver a false word. A
 word in flight through the FIFO at the assertion is either delivered intact
 ahead of the loss or discarded. A word whose first half is captured less
@@ -245,7 +252,11 @@ carries the loss mark.
 
 An RX reset that covers an operation packet removes that partition's marker.
 The operation then starts at the timeout without the partition, and the
-partition rejoins as given in Section 6.3.
+partition rejoins as given in Section 6.3. The operation ends before the
+quiet time of every other sender runs out, so the other links lose no word.
+If RX resets remove the marker of every partition, that operation and the
+next one are skipped, and the block resumes with the one after (Section
+6.3).
 
 5.3 Both resets
 ---------------
@@ -313,16 +324,18 @@ step.
 6.3 Markers out of step
 -----------------------
 
-A marker from a partition in step that carries the next operation number
-joins the barrier. If its type differs from that of the first marker, it
-sets ``status_marker_error``, and the operation uses the type of the first
-marker. A marker from a partition in step with any other number sets
-``status_marker_error`` and puts the partition out of step, and the rules
-below then decide on that same marker.
+"Last" is the number of the last completed operation. A marker from a
+partition in step that carries last + 1 (modulo 256) joins the barrier. If
+its type differs from that of the first marker, it sets
+``status_marker_error``, and the operation uses the type of the first
+marker. Markers that reach the top in the same cycle are taken in a free
+order, so either type can be the first. A marker from a partition in step
+with any other number sets ``status_marker_error`` and puts the partition
+out of step, and the rules below then decide on that same marker.
 
 A partition whose marker is missing at the timeout falls out of step. Its
 updates are accepted and discarded, and so are its markers, except as given
-below. "Last" is the number of the last completed operation.
+below.
 
 =====================================  ========================================
 Marker number from a partition out     Outcome
@@ -333,6 +346,9 @@ last                                   discarded, and the partition is back
 last + 1 (modulo 256)                  joins the barrier as from a partition
                                        in step, or opens it as the first
                                        marker
+last + 2 to last + 128, while no       opens the barrier as from a partition
+barrier is open and no partition is    in step, as given below
+in step
 any other                              discarded, and the partition stays
                                        out of step
 =====================================  ========================================
@@ -340,6 +356,16 @@ any other                              discarded, and the partition stays
 A marker that arrives after its operation's timeout therefore carries the
 number of that operation, is discarded and puts the partition back in step.
 It is never paired with the next operation.
+
+RX resets on every link can remove every marker of one operation. No
+barrier then opens, and the next marker of each partition is two ahead of
+last. Each such marker sets ``status_marker_error`` and puts its partition
+out of step, so that operation is discarded with its data. Once no partition
+is in step, the first marker that is 2 to 128 ahead of last opens the
+barrier, and last becomes its number minus one. Updates that reached the
+banks before the skipped operations count with the operation that opens. A
+late marker never carries a number ahead of last, so it never opens a
+barrier this way.
 
 6.4 Configuration against data
 ------------------------------

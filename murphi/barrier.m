@@ -6,12 +6,13 @@
 -- sizes
 -- ---------------------------------------------------------------------------
 
--- Operation numbers run modulo 8 here instead of 256. The senders stay
--- within two operations of each other and a link queues three messages, so
--- the numbers that can meet at the top never wrap onto each other.
+-- Operation numbers run modulo 16 here instead of 256. A stale marker of a
+-- link out of step can be six behind the last started number, which modulo
+-- 8 reads as two ahead and would leap.
 const
   PARTS   : 2;
-  MODULUS : 8;
+  MODULUS : 16;
+  REACH   : 4;
   QUEUE   : 3;
   LAG     : 2;
   LOSSES  : 2;
@@ -48,6 +49,7 @@ var
   lead     : lead_t;
   losses   : 0..LOSSES;
   current  : number_t;
+  last_run : number_t;
   running  : boolean;
   in_step  : array [part_t] of boolean;
   waiting  : array [part_t] of boolean;
@@ -63,6 +65,12 @@ begin
   return (number + 1) % MODULUS;
 end;
 
+-- distance of a number ahead of the last started operation
+function ahead(number : number_t) : number_t;
+begin
+  return (number + MODULUS - current) % MODULUS;
+end;
+
 function lead_after(p : part_t) : lead_t;
 begin
   if p = 0 then
@@ -71,9 +79,13 @@ begin
   return lead - 1;
 end;
 
+-- A sender stops REACH operations ahead of the top. Without the stop, a
+-- link that the top ignores runs on until its numbers wrap round and it
+-- rejoins by accident, which the real 8-bit number never does in service.
 function may_lead(p : part_t) : boolean;
 begin
-  return (p = 0 & lead < LAG) | (p = 1 & lead > -LAG);
+  return ((p = 0 & lead < LAG) | (p = 1 & lead > -LAG))
+         & ahead(last[p]) != REACH;
 end;
 
 procedure push(p : part_t; marker : boolean; number : number_t);
@@ -97,6 +109,17 @@ begin
   return !waiting[p] & !held[p];
 end;
 
+-- The leap window of 2 to MODULUS/2 ahead of last stands for 2 to 128
+-- ahead modulo 256. A number further ahead is one behind last.
+function leaps(number : number_t) : boolean;
+begin
+  return !running
+         & (forall q : part_t do !waiting[q] endforall)
+         & (forall q : part_t do !in_step[q] endforall)
+         & ahead(number) >= 2
+         & ahead(number) <= MODULUS / 2;
+end;
+
 -- ---------------------------------------------------------------------------
 -- reset
 -- ---------------------------------------------------------------------------
@@ -112,10 +135,11 @@ begin
     waiting[p]    := false;
     held[p]       := false;
   endfor;
-  lead    := 0;
-  losses  := 0;
-  current := MODULUS - 1;
-  running := false;
+  lead     := 0;
+  losses   := 0;
+  current  := MODULUS - 1;
+  last_run := MODULUS - 1;
+  running  := false;
   undefine bank;
   bank.valid := false;
 end;
@@ -183,6 +207,17 @@ ruleset p : part_t do
   begin
     number := link[p].entry[0].number;
 
+    -- With no partition in step, the operations in between are skipped.
+    -- Without the leap, no barrier opens again once every link has lost
+    -- the same marker, and every partition stays out of step.
+    if leaps(number) then
+      current    := (number + MODULUS - 1) % MODULUS;
+      in_step[p] := true;
+      waiting[p] := true;
+      pop(p);
+      return;
+    end;
+
     -- A link that lost a marker packet skips a number. Joining anyway would
     -- shift its data by one operation for good, so it falls out of step.
     if in_step[p] & number != next(current) then
@@ -214,7 +249,11 @@ rule "apply update"
 ==>
 begin
   assert !running "update applied during an operation";
-  assert bank.tag = current "update counted in the wrong period";
+  -- A leap skips operations that never ran, so updates of their periods
+  -- count with the operation that the leap opens.
+  assert (bank.tag + MODULUS - last_run) % MODULUS
+         <= (current + MODULUS - last_run) % MODULUS
+    "update counted in the wrong period";
   undefine bank;
   bank.valid := false;
 end;
@@ -249,8 +288,9 @@ begin
       endfor;
     end;
   endfor;
-  current := next(current);
-  running := true;
+  current  := next(current);
+  last_run := current;
+  running  := true;
   for p : part_t do
     held[p]    := waiting[p];
     waiting[p] := false;
@@ -277,6 +317,18 @@ invariant "partitions in step are held during an operation"
 invariant "held only by a running operation"
   forall p : part_t do held[p] -> running endforall;
 
+-- Senders stop REACH ahead, so a number five to eight ahead can only be one
+-- that fell eight or more behind and wrapped round.
+invariant "numbers at the top within reach"
+  forall p : part_t do
+    !(ahead(last[p]) > REACH & ahead(last[p]) <= MODULUS / 2)
+    & forall i : 0..QUEUE-1 do
+        i < link[p].count & link[p].entry[i].marker
+        -> !(ahead(link[p].entry[i].number) > REACH
+             & ahead(link[p].entry[i].number) <= MODULUS / 2)
+      endforall
+  endforall;
+
 liveness "operation ends"
   !running;
 
@@ -285,3 +337,9 @@ liveness "partition 0 released"
 
 liveness "partition 1 released"
   free(1);
+
+liveness "partition 0 back in step"
+  in_step[0];
+
+liveness "partition 1 back in step"
+  in_step[1];

@@ -19,8 +19,8 @@ The results of the last run (four threads) are given below.
 
 | Model       | States    | Rules fired | Time | Result         |
 |-------------|-----------|-------------|------|----------------|
-| `barrier.m` | 1,453,256 | 5,363,056   | 4 s  | no error found |
-| `bank.m`    | 5,279,211 | 14,293,315  | 24 s | no error found |
+| `barrier.m` | 3,080,384 | 11,361,488  | 32 s | no error found |
+| `bank.m`    | 5,279,211 | 14,293,315  | 29 s | no error found |
 
 ### 1.1 Barrier model
 
@@ -42,8 +42,11 @@ The following are errors:
   starts (order),
 - a partition in step that is neither held nor waiting during an operation,
 - a marker from a partition in step while an operation runs,
-- a state from which no state without a running operation, or with a given
-  partition released, can be reached (liveness).
+- a sender or queued marker whose number is five to eight ahead of the last
+  started number, which only a number that has wrapped round can be,
+- a state from which no state without a running operation, with a given
+  partition released, or with a given partition in step, can be reached
+  (liveness).
 
 ### 1.2 Bank model
 
@@ -125,7 +128,8 @@ after another reads the SRAM one cycle before that write and loses it.
 
 ## 3. Barrier rules
 
-The model forced two changes and one clarification of the barrier rules.
+The model forced two changes and one clarification of the barrier rules,
+and it shows why the leap of Section 3.4 is needed.
 
 ### 3.1 Rejoin against the last started operation
 
@@ -165,6 +169,47 @@ out-of-step partition can deliver a marker while one runs. The operation
 number is then always the last started number plus one, and the type is
 still taken from the first marker.
 
+### 3.4 Lost operation (leap)
+
+When RX resets remove the marker packet of one operation on every link, no
+barrier opens and no timeout runs. Every later marker is compared with the
+old last number, so every partition falls out of step and discards its
+markers and updates for good. The liveness properties "partition 0 back in
+step" and "partition 1 back in step" catch this.
+
+The leap mends it. While no barrier is open, no operation runs and no
+partition is in step, a marker 2 to MODULUS/2 ahead of the last started
+number opens the barrier, and the last started number becomes the marker's
+number minus one. In the model this is 2 to 8 ahead modulo 16, which stands
+for 2 to 128 ahead modulo 256. A marker from a partition in step never
+leaps, so a sender with a wrong number cannot move the other partitions.
+
+A leap skips operations that never ran, so an update that a partition in
+step sent before them counts with the operation that the leap opens.
+Updates carry no period in the RTL. The data check therefore accepts every
+period from the last operation that ran up to the last started number,
+which is one period wherever no leap has happened.
+
+The runs with and without the leap are given below.
+
+| Rules                        | States    | Rules fired | Time | Result                                  |
+|------------------------------|-----------|-------------|------|-----------------------------------------|
+| without the leap             | 2,615,984 | 9,656,512   | 31 s | both "back in step" properties violated |
+| with the leap                | 3,080,384 | 11,361,488  | 32 s | no error found                          |
+
+Without the leap, both links lose the marker of operation 10 while link 0
+is out of step after the timeout of operation 9. Link 1's marker 11 does not
+carry the next number, so link 1 falls out of step as well. With last at 9,
+the markers 11 to 13 of both links are discarded, the senders stop four
+ahead, and neither partition comes back in step.
+
+Numbers run modulo 16 rather than 8. A stale marker of a link out of
+step can be six behind the last started number, which modulo 8 reads as two
+ahead and would leap. Senders also stop four operations ahead of the top.
+Without the stop, a link that the top ignores runs on until its numbers
+wrap round and it rejoins by accident, which hid the fault above under
+modulo 8.
+
 ## 4. Counterexamples and tests
 
 Each counterexample below was found either on the way or with a deliberately
@@ -176,20 +221,25 @@ must cover it.
 | barrier | in-step marker with a skipped number joins        | update counted in the wrong period   | RX reset inside a bin clear packet on link 1, then a readout and a further batch. Bins must match the reference model, with link 1's data of the lost period dropped. |
 | barrier | rejoin compared with the last completed number    | partition in step not held during an operation | link 1 silent past the timeout of operation k, operation k+1 (readout) started by the others, then link 1's marker k and data arrive during the readout. No link 1 update may enter the banks before the readout ends. |
 | barrier | rejoin by the running number without a hold       | partition in step not held during an operation | link 1's marker arrives just after the timeout, during its own readout, with data behind it. |
+| barrier | every link loses the marker of one operation, no leap | no partition ever back in step     | RX reset inside the marker packet of operation k on every link, then markers k+1 and k+2 with data. Operation k+2 must start, and the updates after it must reach the bins. |
+| barrier | leap while an update from before it is in the bank | update counted in the wrong period   | RX reset inside the readout packet of operation k on every link, then batch start k+1 and readout k+2. Readout k+2 must return the data sent before operation k and none of batch k+1. |
 | bank    | plan's stall alone (no check of cycle a-3)        | read and write in one cycle          | two updates of different bins to one bank, three cycles apart, and an assertion that the bank never reads and writes in one cycle. |
 | bank    | done stage not used as a bypass source            | bin sum and count short by one update | two updates of one bin from two ports, two cycles apart. |
 | bank    | follower reads the SRAM                           | read and write in one cycle          | three consecutive updates of one bin, then an update of the other bin of the bank. |
 
 ## 5. Limits of the models
 
-The barrier model has two partitions, operation numbers modulo 8, link queues
-of three messages, senders within two operations of each other, and at most
-two lost marker packets. It has no time, so the timeout may fire at any
-moment after the first marker, and durations, quiet times and the RX FIFO
-are absent. Marker types, lag writes, count updates and the status flags are
-not modelled. The rejoin rules assume that the numbers that meet at the top
-never wrap onto each other, which the 8-bit number gives while no link falls
-far behind.
+The barrier model has two partitions, operation numbers modulo 16, link
+queues of three messages, senders within two operations of each other and
+at most four ahead of the top, and at most two lost marker packets. It has
+no time, so the timeout may fire at any moment after the first marker, and
+durations, quiet times and the RX FIFO are absent. Marker types, lag
+writes, count updates and the status flags are not modelled. Because it has
+no cycles, the release of a marker that joins in the last cycle of an
+operation is not modelled either. A stale marker is at most six behind the
+last started number and a sender at most four ahead, so the numbers never
+wrap onto each other. An invariant checks that no number is five to eight
+ahead, which is where a wrapped number would show.
 
 The bank model has one bank, two ports and two bins, three updates per port,
 and sums modulo 4. Control updates, the other banks, reset and the
