@@ -56,4 +56,25 @@ Date          Change, and the failing test that calls for it
               and the bench runs ``overflow_early`` and
               ``overflow_core`` were added. Both levels are built again
               from synthesis.
+2026-12-27    RX FIFO write pointer (``qrr_rx_fifo.sv``). The pointer was
+              zeroed by the RX reset at the next ``rx_clk`` edge, while the
+              read side stopped through the core side's own synchronizer,
+              so a running read side could present a word written 16
+              writes earlier. The pointer now moves only by a write or by
+              the clear request. The event-driven test ``fifo-reset``
+              fails on the earlier FIFO at 860 of 16,800 points and passes
+              on this one. The partition is built again from synthesis.
+2026-12-27    Barrier (``qrr_batch_control.sv``). An operation that started
+              at the 8,192-cycle timeout ended after the quiet time of the
+              senders that kept it (bench run ``timeout_quiet``, overflow
+              on links 0 to 2), RX resets that removed every marker of one
+              operation stopped every later operation (``lost_operation``,
+              watchdog), and a marker that joined in the end cycle of a
+              batch start set ``status_marker_error`` (``rejoin_start``).
+              The timeout is now 4,400 cycles, a marker 2 to 128 ahead
+              opens the barrier once no partition is in step, and the end
+              of an operation releases a marker that joins in that cycle.
+              The specification's Sections 3.4 and 6.3, the interface's
+              Section 6.3 and the barrier model changed with it. The top is
+              built again from synthesis.
 ============  ==========================================================

@@ -131,3 +131,34 @@ fifo-reset:
 	  grep -qx 'FIFO RESET FAIL' $(FIFO_RESET_DIR)/fifo_reset.log || { tail -n 5 $(FIFO_RESET_DIR)/fifo_reset.log; echo "FIFO RESET FAIL"; }; \
 	  exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# marker latency against the bounds of the specification
+# ----------------------------------------------------------------------------
+
+# Bounds of the partition latency L in core_clk cycles, lowest and highest.
+# Each depth builds its own copy of qrr_chan, as for workload-depths.
+LATENCY_DIR    := $(BENCH_DIR)/latency
+LATENCY_DEPTHS := 4 8 16
+LATENCY_BATCH  := 75 272
+LATENCY_OTHER  := 11 96
+
+.PHONY: marker-latency
+
+marker-latency:
+	@rm -rf $(LATENCY_DIR)/tests $(LATENCY_DIR)/logs $(LATENCY_DIR)/runs.txt
+	@mkdir -p $(LATENCY_DIR)
+	@python3 model/gen_latency.py $(LATENCY_DIR)
+	@for depth in $(LATENCY_DEPTHS); do \
+	  dir=$(LATENCY_DIR)/depth$$depth; \
+	  mkdir -p $$dir; \
+	  sed 's/^\(  parameter int FLUSH_DEPTH = \)[0-9]*/\1'$$depth'/' $(BENCH_CHAN) > $$dir/qrr_chan.sv; \
+	  grep -q "parameter int FLUSH_DEPTH = $$depth\b" $$dir/qrr_chan.sv || { echo "no FLUSH_DEPTH default to set"; exit 1; }; \
+	  rtl=$$(echo "$(BENCH_RTL)" | sed "s|$(BENCH_CHAN)|$$dir/qrr_chan.sv|"); \
+	  echo "building FLUSH_DEPTH $$depth"; \
+	  verilator $(BENCH_FLAGS) -Mdir $$dir/obj $(BENCH_MODELS) $$rtl tb/qrr_tb.sv -o qrr_tb \
+	    > $$dir/build.log 2>&1 || { tail -n 20 $$dir/build.log; exit 1; }; \
+	done
+	@python3 scripts/marker_latency.py --dir $(LATENCY_DIR) --depths $(LATENCY_DEPTHS) \
+	  --batch $(LATENCY_BATCH) --other $(LATENCY_OTHER) --jobs $(BENCH_THREADS) \
+	  --plusargs "$(BENCH_PERIOD)"

@@ -63,6 +63,19 @@ module qrr_tb;
     endcase
   endfunction
 
+  // +rx_offsetN=ns delays the first edge of locked link N. Whole core
+  // periods keep its edges on falling core edges.
+  function automatic real rx_offset(int link);
+    real delay = 0.0;
+    case (link)
+      0:       void'($value$plusargs("rx_offset0=%f", delay));
+      1:       void'($value$plusargs("rx_offset1=%f", delay));
+      2:       void'($value$plusargs("rx_offset2=%f", delay));
+      default: void'($value$plusargs("rx_offset3=%f", delay));
+    endcase
+    return delay;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // design under test
   // ---------------------------------------------------------------------------
@@ -342,7 +355,7 @@ module qrr_tb;
       // A locked link puts both of its edges on falling core edges, so the
       // long count runs share the simulator's time steps with the core.
       if (rx_locked) begin
-        #(core_period);
+        #(core_period + rx_offset(n));
       end else begin
         #($urandom_range(1999, 0) / 1000.0);
       end
@@ -863,6 +876,37 @@ module qrr_tb;
         end
 
       endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // partition latency
+  // ---------------------------------------------------------------------------
+
+  // With +latency, every marker that enters the top's input stage is reported
+  // if its packet was stamped. The packet of operation k carries stamp k + 1
+  // on its last word. The falling edge sees upd_valid and upd_ready as the
+  // next rising edge takes them.
+  initial begin : latency_monitor
+    logic [139:0] update;
+    int           stamp;
+
+    wait (options_ready);
+    if ($test$plusargs("latency")) begin
+      forever begin
+        @(negedge core_clk);
+        for (int n = 0; n < 4; n++) begin
+          update = dut.upd_data[n];
+          stamp = int'(update[7:0]) + 1;
+          if (dut.upd_valid[n] && dut.upd_ready[n] && update[139]
+              && update[127:124] >= 4'd2 && update[127:124] <= 4'd4
+              && stamp < 256 && stamp_seen[n][stamp]) begin
+            $display("LATENCY link %0d operation %0d type %0d capture %0.3f L %0.2f",
+                     n, stamp - 1, update[127:124], stamp_time[n][stamp],
+                     ($realtime + core_period / 2.0 - stamp_time[n][stamp]) / core_period);
+          end
+        end
+      end
     end
   end
 
