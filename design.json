@@ -110,8 +110,6 @@
       "+test=overflow_reset +seed=9",
       "+test=overflow_early +seed=10",
       "+test=overflow_core +seed=11",
-      "+test=timeout_quiet +seed=12",
-      "+test=lost_operation +seed=13",
       "+test=rejoin_start +seed=14 +rx_locked"
     ],
     "timescale": "1ns/1ps"

@@ -912,9 +912,13 @@ def run_all_resets(seed):
 
 
 def run_barrier():
-    """Skewed markers, slow readout, quiet time broken, silent links (R2)."""
+    """Skewed markers, slow readout, quiet time broken, silent links (R2).
+
+    After a core reset each, a timeout against the quiet time of the links
+    that kept it, and an operation whose markers were all lost.
+    """
     case = Case("barrier", 51)
-    case.power_up(watchdog_us=400)
+    case.power_up(watchdog_us=900)
     maps = [case.random_map(16, list(range(32)), run_max=4) for _ in range(qm.LINKS)]
 
     # every pixel of link 1 closes the run of the pixel before it
@@ -977,6 +981,8 @@ def run_barrier():
             case.pixel(link, case.random_pixel())
     case.check_status()
     case.readout()
+    timeout_against_quiet(case)
+    every_marker_lost(case)
     case.end()
     return case
 
@@ -1288,7 +1294,14 @@ def run_overflow_core():
     return overflow_finish(case)
 
 
-def run_timeout_quiet():
+def restart(case):
+    """A core reset between the parts of one run, which clears every flag."""
+    case.sync()
+    case.core_reset(300, edges=4, release_ps=400, probe=False)
+    case.resync()
+
+
+def timeout_against_quiet(case):
     """A barrier timeout against the quiet time of the links that kept it.
 
     Link 3 is in reset across its batch start packet, so the operation
@@ -1298,8 +1311,7 @@ def run_timeout_quiet():
     RX FIFOs overflow. Partition 3 rejoins at the readout, which holds the
     data of links 0 to 2 alone, and counts again in the next batch.
     """
-    case = Case("timeout_quiet", 81)
-    case.power_up(watchdog_us=250)
+    restart(case)
     pixels = 300
     for link in range(qm.LINKS):
         case.load_map(link, [(7 * pixel + 3 * link) % 32 for pixel in range(pixels)])
@@ -1330,11 +1342,9 @@ def run_timeout_quiet():
         for pixel in range(8):
             case.pixel(link, case.random_pixel())
     case.readout(sync=False)
-    case.end()
-    return case
 
 
-def run_lost_operation():
+def every_marker_lost(case):
     """Every marker of one readout lost, then a leap over it.
 
     Each link is in reset for 200 RX cycles across its readout packet, so
@@ -1345,8 +1355,8 @@ def run_lost_operation():
     partition left in step, the next readout opens its barrier by a leap
     and holds the first batch. The readout after it holds the last batch.
     """
-    case = Case("lost_operation", 82)
-    case.power_up(watchdog_us=250)
+    restart(case)
+    first = len(case.model.top.operations)
     maps = [case.random_map(20, list(range(32)), run_max=3) for _ in range(qm.LINKS)]
     for link in range(qm.LINKS):
         case.load_map(link, maps[link])
@@ -1379,10 +1389,8 @@ def run_lost_operation():
                 case.pixel(link, case.random_pixel())
         case.check_status()
         case.readout(sync=False)
-    assert [operation[1] for operation in case.model.top.operations] == [0, 1, 4, 5, 6]
+    assert [operation[1] for operation in case.model.top.operations[first:]] == [0, 1, 4, 5, 6]
     assert case.model.top.marker_error
-    case.end()
-    return case
 
 
 def rejoin_round(case, link, lag, pixels):
@@ -1465,8 +1473,6 @@ RUNS = {
     "overflow_reset": run_overflow_reset,
     "overflow_early": run_overflow_early,
     "overflow_core": run_overflow_core,
-    "timeout_quiet": run_timeout_quiet,
-    "lost_operation": run_lost_operation,
     "rejoin_start": run_rejoin_start,
 }
 

@@ -156,7 +156,7 @@ marker-latency:
 	  grep -q "parameter int FLUSH_DEPTH = $$depth\b" $$dir/qrr_chan.sv || { echo "no FLUSH_DEPTH default to set"; exit 1; }; \
 	  rtl=$$(echo "$(BENCH_RTL)" | sed "s|$(BENCH_CHAN)|$$dir/qrr_chan.sv|"); \
 	  echo "building FLUSH_DEPTH $$depth"; \
-	  verilator $(BENCH_FLAGS) -Mdir $$dir/obj $(BENCH_MODELS) $$rtl tb/qrr_tb.sv -o qrr_tb \
+	  verilator $(BENCH_FLAGS) -Mdir $$dir/obj $(BENCH_MODELS) $$rtl tb/qrr_tb.sv tb/latency_monitor.sv -o qrr_tb \
 	    > $$dir/build.log 2>&1 || { tail -n 20 $$dir/build.log; exit 1; }; \
 	done
 	@python3 scripts/marker_latency.py --dir $(LATENCY_DIR) --depths $(LATENCY_DEPTHS) \

@@ -879,35 +879,4 @@ module qrr_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // partition latency
-  // ---------------------------------------------------------------------------
-
-  // With +latency, every marker that enters the top's input stage is reported
-  // if its packet was stamped. The packet of operation k carries stamp k + 1
-  // on its last word. The falling edge sees upd_valid and upd_ready as the
-  // next rising edge takes them.
-  initial begin : latency_monitor
-    logic [139:0] update;
-    int           stamp;
-
-    wait (options_ready);
-    if ($test$plusargs("latency")) begin
-      forever begin
-        @(negedge core_clk);
-        for (int n = 0; n < 4; n++) begin
-          update = dut.upd_data[n];
-          stamp = int'(update[7:0]) + 1;
-          if (dut.upd_valid[n] && dut.upd_ready[n] && update[139]
-              && update[127:124] >= 4'd2 && update[127:124] <= 4'd4
-              && stamp < 256 && stamp_seen[n][stamp]) begin
-            $display("LATENCY link %0d operation %0d type %0d capture %0.3f L %0.2f",
-                     n, stamp - 1, update[127:124], stamp_time[n][stamp],
-                     ($realtime + core_period / 2.0 - stamp_time[n][stamp]) / core_period);
-          end
-        end
-      end
-    end
-  end
-
 endmodule
