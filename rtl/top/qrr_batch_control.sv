@@ -55,9 +55,10 @@ module qrr_batch_control
   logic                  chosen_marker;
   logic [3:0]            chosen_type;
   logic [7:0]            next_number;
-  logic [7:0]            chosen_ahead;
   logic [PARTITIONS-1:0] head_next;
   logic [PARTITIONS-1:0] head_last;
+  logic [PARTITIONS-1:0] head_ahead;
+  logic                  leap_open;
   logic                  rejoin;
   logic                  joins;
   logic                  leaps;
@@ -92,6 +93,9 @@ module qrr_batch_control
     assign port_head       = head[p];
     assign head_next[p]    = head_marker[p] && port_head.data[7:0] == next_number;
     assign head_last[p]    = head_marker[p] && port_head.data[7:0] == last_number;
+    assign head_ahead[p]   = head_marker[p]
+                          && port_head.data[7:0] - last_number >= 8'd2
+                          && port_head.data[7:0] - last_number <= 8'd128;
     assign control_head[p] = head_valid[p] && port_head.kind == KIND_CONTROL;
     assign request[p]      = control_head[p]
                           && !arrived[p]
@@ -122,7 +126,6 @@ module qrr_batch_control
   end
 
   assign chosen_type   = chosen.data[127:124];
-  assign chosen_ahead  = chosen.data[7:0] - last_number;
 
   // ---------------------------------------------------------------------------
   // marker decisions
@@ -140,17 +143,14 @@ module qrr_batch_control
   // A marker 2 to 128 ahead of the last finished operation then opens the
   // barrier, and the last number becomes its number minus one. A late marker
   // is never ahead, so it is never paired with the next operation.
+  assign leap_open    = phase == PHASE_IDLE && in_step == '0;
   assign joins        = (grant & head_next) != '0;
-  assign leaps        = chosen_marker
-                     && phase == PHASE_IDLE
-                     && in_step == '0
-                     && chosen_ahead >= 8'd2
-                     && chosen_ahead <= 8'd128;
+  assign leaps        = leap_open && (grant & head_ahead) != '0;
   assign rejoin       = (grant & head_last) != '0;
   assign drop         = chosen_marker && !joins && !rejoin && !leaps;
   assign wrong_number = chosen_marker && chosen_in_step && !joins;
   assign wrong_type   = joins && phase == PHASE_BARRIER && chosen_type != operation;
-  assign joined       = leaps ? grant : grant & head_next;
+  assign joined       = grant & (head_next | (head_ahead & {PARTITIONS{leap_open}}));
   assign control_pop  = grant & ~joined;
 
   assign arrived_next = arrived | joined;
