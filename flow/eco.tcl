@@ -36,6 +36,9 @@ set eco_flop_vt [expr {[info exists ::env(ECO_FLOP_VT_ROUNDS)] && $eco_round in 
 # A round named in ECO_FIFO_HOLD_ROUNDS mends the shift hold of the RX
 # FIFO's read registers (flow/fifo_read_hold.tcl).
 set eco_fifo_hold [expr {[info exists ::env(ECO_FIFO_HOLD_ROUNDS)] && $eco_round in $::env(ECO_FIFO_HOLD_ROUNDS)}]
+# A round named in ECO_MEMORY_RAIL_ROUNDS moves memory clock buffers that
+# share a supply rail apart (flow/memory_rails.tcl).
+set eco_rails [expr {[info exists ::env(ECO_MEMORY_RAIL_ROUNDS)] && $eco_round in $::env(ECO_MEMORY_RAIL_ROUNDS)}]
 # The repair step reads the extracted parasitics ahead of the constraints,
 # as sign-off does, so that the registers that the constraints take as the
 # clock's mean arrival (at_mean_arrival) are those of sign-off. Read after
@@ -230,6 +233,12 @@ set worst_setup [sta::worst_slack -max]
 set worst_hold  [sta::worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $worst_setup $worst_hold]
 
+set rail_moves {}
+if {$eco_rails} {
+  source $::env(FLOW_DIR)/memory_rails.tcl
+  set rail_moves [memory_rail_moves [ord::get_db_block]]
+}
+
 # A clean database is passed on as it is, and so is one of a level whose
 # ECO is switched off.
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
@@ -238,7 +247,8 @@ set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 set hold_floor [expr {$eco_shift ? $::env(ECO_SHIFT_HOLD_MARGIN_PS) : 0}]
 set setup_floor [expr {$eco_vt ? 5.0 : 0.0}]
 set eco_split [expr {[info exists ::env(ECO_SLEW_SPLIT_ROUNDS)] && $eco_round in $::env(ECO_SLEW_SPLIT_ROUNDS)}]
-if {($worst_setup >= $setup_floor && $worst_hold >= $hold_floor && !$eco_port && !$eco_split && !$eco_fifo_hold) || !$repair} {
+if {($worst_setup >= $setup_floor && $worst_hold >= $hold_floor && !$eco_port && !$eco_split && !$eco_fifo_hold
+     && [llength $rail_moves] == 0) || !$repair} {
   puts "eco: nothing repaired"
   write_db $out_dir/$eco_output.odb
   exit
@@ -280,6 +290,11 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+foreach move $rail_moves {
+  lassign $move name x y
+  [$block findInst $name] setLocation $x $y
+  puts [format "eco: %s moved to (%.3f, %.3f), onto a supply rail of its own" $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
 if {$eco_shift || $eco_vt} {
   set ::env(ECO_SKEW) 0
 }
@@ -380,7 +395,7 @@ proc vt_family {master} {
   regsub {_ASAP7_75t_(L|R|SL)$} $master {} family
   return $family
 }
-set only_swaps [expr {$added == 0 && $resized > 0}]
+set only_swaps [expr {$added == 0 && $resized > 0 && [llength $rail_moves] == 0}]
 set swaps {}
 foreach inst [$block getInsts] {
   if {!$only_swaps} {

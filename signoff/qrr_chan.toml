@@ -76,13 +76,13 @@ input_ns = [0.0, 0.680]
 # clock-domain crossings
 # ----------------------------------------------------------------------------
 
-# wr_bin[4] and rd_bin[4] stand for wr_gray[4] and rd_gray[4], which synthesis
-# merges with them where it finds them equal, since the
-# top bit of a Gray count equals that of its binary count.
+# The top bit of a Gray count equals that of its binary count, so synthesis
+# keeps one register for both, named after either (rd_bin[4] or rd_gray[4],
+# wr_bin[4] or wr_gray[4] in different netlists of the same RTL).
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_fifo.clear_ack_reg", "u_fifo.clear_request_reg", "u_fifo.overflow_report_reg",
-          "u_fifo.rd_bin[4]_reg", "u_fifo.rd_gray[*]_reg", "u_fifo.wr_bin[4]_reg",
+          "u_fifo.rd_*[4]_reg", "u_fifo.rd_gray[*]_reg", "u_fifo.wr_*[4]_reg",
           "u_fifo.wr_gray[*]_reg"]
 reason = "FIFO pointers in Gray code, the four-phase clear handshake and the overflow report level, each through a two-flop synchronizer"
 
