@@ -1,18 +1,18 @@
 name,figure,value
 qrr_chan,bench_updates_per_cycle,2.025
-qrr_chan,cell_area_um2,2113.39
+qrr_chan,cell_area_um2,2138.08
 qrr_chan,core_area_um2,10660
 qrr_chan,die_area_um2,10886
 qrr_chan,excepted_endpoints,134
 qrr_chan,exceptions,10
-qrr_chan,hold_slack_ns,0.005095
+qrr_chan,hold_slack_ns,0.010073
 qrr_chan,max_delays_ns,1
 qrr_chan,period_ns,1
-qrr_chan,power_mw,38.8498
-qrr_chan,setup_slack_ns,0.008224
-qrr_chan,synth_cells,10050
-qrr_chan,timed_endpoints,13876
-qrr_chan,wire_length_um,108720
+qrr_chan,power_mw,38.9856
+qrr_chan,setup_slack_ns,0.026957
+qrr_chan,synth_cells,9994
+qrr_chan,timed_endpoints,13904
+qrr_chan,wire_length_um,113076
 qrr_top,bench_updates_per_cycle,2.025
 qrr_top,cell_area_um2,9941.33
 qrr_top,core_area_um2,122181
