@@ -229,6 +229,16 @@ T37    top     on P21, clean       routed, five  -12.9 ps    +305.7 ps   -18.0 p
                                    register
                                    skew,
                                    levels)
+P22    chan    new RTL (RX FIFO    routed, ECO,  +13.9 ps    +312.4 ps   0             +10.1 ps  0        0     12,890  2,138      n/r    b60f2e6
+               write pointer)      sign-off run
+                                   (crossings,
+                                   IR drop,
+                                   record)
+P22b   chan    P22, memory clock   routed, ECO,  +27.0 ps    +311.4 ps   0             +10.1 ps  0        0     12,890  2,138      1,356  17bacd4
+               buffers onto rails  signed off
+               of their own
+T39    top     new RTL (barrier)   tree,         -89.1 ps    +315.1 ps   -2,714 ps     +9.8 ps   n/r      n/r   59,393  9,400      n/r    fd90683
+                                   stopped
 =====  ======  ==================  ============  ==========  ==========  ============  ========  =======  ====  ======  =========  =====  =======
 
 The runs from P11 on are described in ``closing_fifth_pass.rst``,
@@ -239,7 +249,8 @@ P18, T31 and T32 in ``closing_tenth_pass.rst``, and T33 and T34 in
 ``closing_eleventh_pass.rst``, the trials P19a, T35a and T35b in
 ``closing_twelfth_pass.rst``, P20, P20b and T36 in
 ``closing_thirteenth_pass.rst``, and P21 to P21c, T37 and the trials P19b
-and T35c in ``closing_fourteenth_pass.rst``. The trials P19a, T35a and
+and T35c in ``closing_fourteenth_pass.rst``, and P22 to T40 in
+``closing_fifteenth_pass.rst``. The trials P19a, T35a and
 T35b were made from uncommitted settings (n/c) named there, on the scripts
 of 1f69a21, and P19b and T35c on those of 2296dbb. P21b was made from the
 scripts of 98a521b with the FIFO hold cells reckoned at 40 ps, as before

@@ -17,64 +17,66 @@ The specification is `doc/plan.rst`, the ports and their behaviour are in
 
 ## Status
 
-The design is **not signed off at the current commit**: its partition is,
-its top has not been built on that partition yet. The last runs that
-ended **SIGNOFF PASS** at both levels, P20b and T36, came from synthesized
-netlists that the current flow no longer gives (below), so the figures of
-the table further down are theirs and are not rebuilt by `make` at this
-commit. Three of the project's own checks miss their targets on T36. Release
-1.0 (tag `v1.0`) holds the earlier runs P18 and T34, also signed off.
+The design is **not signed off at the current commit**. The RTL of both
+levels changed in this commit series for four defects (below). Its
+partition, run P22b, ends **SIGNOFF PASS**. Its top, run T40, has not reached sign-off.
+The last runs that ended **SIGNOFF PASS** at both levels, P20b and T36,
+are of the earlier RTL, so the figures of the table further down are
+theirs wherever a line does not name P22b or T40. Release 1.0 (tag `v1.0`)
+holds the earlier runs P18 and T34, also signed off.
 
-- **Synthesis draws.** A `make signoff` in a fresh clone of 2296dbb with an
-  empty build folder gave P20b's partition byte for byte, but another top
-  netlist from the same RTL, scripts and settings. Yosys's netlist depends
-  on the state of its process (its work folder, output path and
-  environment, its threads and address space randomization). Synthesis
-  now runs through `scripts/synth_run.sh` in a fixed folder and
-  environment, which gave T36's top netlist from three different folders
-  and environments, and a partition netlist other than P20b's
-  (`runs/closing_fourteenth_pass.rst`).
-- **The partition at this commit**, run P21c, ends **SIGNOFF PASS** (29
-  checks) with setup +5.2 ps at SS, hold +3.2 ps (worst of both modes and
-  all corners) and port register skew 33.8 ps. It was built by `make` in
-  one build folder: synthesis to placement by the clean-checkout build of
-  f83a7f0 (run P21, whose stages up to placement 98a521b leaves
-  unchanged), the clock tree to routing from the files that 98a521b then
-  committed, and the ECO on by 98a521b. P21 itself failed its sign-off on setup
-  (-2.3 ps) and port register skew (73.3 ps); 98a521b splits the
-  partition's port clock gate among its registers and reckons each FIFO
-  read hold cell at 60 ps of setup slack, which closed both.
-- **The top** has not been built on P21c. T37, the clean-checkout build's
-  top on P21 (T36's netlist, P21's views), went from -207.1 ps of setup
-  once routed to -12.9 ps after its five ECO rounds in the flow's own
-  session (T36: -184.0 to -5.6 ps there, +3.6 ps at sign-off); its first
-  round stopped with GRT-0013 and ran again without buffer removal, as the
-  flow now does. Its sign-off failed on setup (-12.9 ps), port register
-  skew (65.3 ps) and on P21's own failure. The top on P21c
-  (T38) was started at the end of this pass and stopped in its detailed
-  routing; it reached global routing at -213.2 ps (T37 -154.4 ps).
+- **Barrier and link reset mends.** An operation that started at the
+  barrier timeout ended after the quiet time of the senders that kept it,
+  so their held partitions overflowed; RX resets that removed every marker
+  of one operation stopped every later operation; a marker that joined in
+  the end cycle of a batch start set `status_marker_error`; and an RX reset
+  could deliver a stale FIFO word when its two synchronized paths arrived
+  in one order. The timeout is now 4,400 cycles, derived with the quiet
+  times from the partition latency that `make marker-latency` measures
+  (specification, Section 3.4); the block resumes once no partition is in
+  step (Section 6.3); the end of an operation releases a marker that joins
+  in that cycle; and the RX FIFO keeps its write pointer through an RX
+  reset. Each mend has a test that fails on the RTL of 223f76b: the bench
+  runs `barrier` and `rejoin_start`, and `make fifo-reset`
+  (`runs/closing_fifteenth_pass.rst`). The shift constraints are inputs of
+  the closing stages' stamps again.
+- **The partition**, P22b, was built by `make` from synthesis in one build
+  folder. Its first sign-off (P22) failed on static IR drop (1.07% at two
+  memory clock buffers on one VDD rail) and on a crossing name; the
+  partition's second ECO round now moves such buffers onto rails of their
+  own, and P22b ends **SIGNOFF PASS** (28 checks) with setup +27.0 ps,
+  hold +10.1 ps (worst of both modes and all corners), port register skew
+  34.3 ps and IR drop 0.66%. Its figures are in `runs/signoff.csv`.
+- **The top**, T40, was synthesized from b4512d4, which decides the
+  leap window at each port beside the arbiter (the first top of the new
+  RTL, T39, read -89.1 ps after its tree on that path). T40 read +2.2 ps
+  after its tree and -207.6 ps of setup and -71.4 ps of hold after global
+  routing (T38 on P21c: -213.2 and -59.1 ps), at paths from the crossbar's
+  issue registers to its bank data registers, whose clock arrives 213 ps
+  later at SS. Its routing and ECO rounds had not ended at this commit.
 - **P20b and T36**, the last runs signed off at both levels, were built
-  by `make` with the scripts of 814d6c6 (P20b: setup +8.2 ps, hold +5.1
-  ps; T36: setup +3.6 ps, hold +12.9 ps, port register skew 40.0 ps),
-  with the synthesized netlists of P18 and T34. Their sign-off figures are
-  in `runs/signoff.csv` and in the table below.
+  by `make` with the scripts of 814d6c6 from the RTL before this series
+  (P20b: setup +8.2 ps, hold +5.1 ps; T36: setup +3.6 ps, hold +12.9 ps,
+  port register skew 40.0 ps). The synthesis of the current flow does not
+  give their netlists (`runs/closing_fourteenth_pass.rst`).
 
 The SRAM views are typical-only, so every figure that rests on them is an
 estimate. The RTL was frozen at commit 2f1fa1e (`runs/rtl_freeze.rst`);
-the one change after it, the RX FIFO's overflow report, is listed there.
+the changes after it (the RX FIFO's overflow report, its write pointer and
+the barrier) are listed there.
 
-The targets against the measured results of P20b and T36, the last runs
-signed off at both levels, are given below. They are not rebuilt by
-`make` at this commit (see above); P21c's partition figures are in
-`runs/closing_fourteenth_pass.rst`.
+The targets against the measured results are given below. A line that
+names P22b or T40 is of this commit's RTL; the others are of P20b and T36,
+the last runs signed off at both levels, which `make` does not rebuild at
+this commit.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | Sustained rate, four links | at least 2.0 updates per cycle | 2.025 at `FLUSH_DEPTH` 4, 8 and 16 (bench `workload`, no overflow) | met |
-| `core_clk` setup, partition | 1.0 GHz | +8.2 ps at SS, routed and extracted (P20b sign-off; P18 +12.1 ps) | met |
+| `core_clk` setup, partition | 1.0 GHz | +27.0 ps at SS, routed and extracted (P22b sign-off; P20b +8.2 ps) | met |
 | `core_clk` setup, top | 1.0 GHz | +3.6 ps at SS, routed and extracted (T36 sign-off; T34 +5.2 ps) | met |
 | RX clocks setup | 500 MHz, link window 320 ps | partition met in sign-off (P20b), top met in sign-off (T36) | met |
-| Hold, SS and FF | 8 ps uncertainty | partition +5.1 ps (P20b sign-off; P20 -28.5 ps in shift at FF before the FIFO read hold round); top +12.9 ps (T36 sign-off), both modes | met |
+| Hold, SS and FF | 8 ps uncertainty | partition +10.1 ps (P22b sign-off, at FF); top +12.9 ps (T36 sign-off), both modes | met |
 | Clock pin slew and port register skew | 60 ps at TT, 50 ps | clock pin slew 49.4 ps and 33.2 ps at TT (P20b, T36); port register skew 40.0 ps at SS (T36) | met |
 | Data slew | 320 ps | pass at both levels, worst 258.5 ps and 272.1 ps (P20b, T36) | met |
 | `core_clk` insertion and skew | 590 ps pin, 350 ps port, 100 ps skew | 647.8 ps from the pin, 85.1 ps of sink spread from a partition port, 265.4 ps over both levels at SS (`clock-insertion`, T36; T34 643.9 and 260.9 ps) | open |
@@ -84,7 +86,7 @@ signed off at both levels, are given below. They are not rebuilt by
 | Utilization | partition 54%, top 52% | partition 55.0%, top 53.0% (`outline-check`, T36); trial outline of P19a and T35b 53.2% (final) and 51.8% (global routing), not built to sign-off | open |
 | Channels between partitions | at most 12 um | 10.8 um | met |
 | Outline | about 2.5:1 | 553.6 x 222.2 um (2.49:1) | met |
-| Static IR drop | 1% partition, 2% top | 0.76% and 1.67% (P20b, T36 sign-off) | met |
+| Static IR drop | 1% partition, 2% top | 0.66% (P22b sign-off; P22 1.07% before the memory rail move) and 1.67% (T36 sign-off) | met |
 | Cells | about 98,000 | 4 x 12,682 (P20b) + 64,625 (T36) = 115,353 | open |
 | Coverage | 90% lines and branches | 100% and 100% at both levels (P20b, T36 sign-off) | met |
 | Bench runs | every run passes on the RTL and both netlists | every run on the RTL and in `gatesim` on both levels' final netlists (P20b, T36 sign-off) | met |
@@ -95,14 +97,15 @@ attempts and its best figure.
 
 What is closed: the specification and review table (each finding names
 the run that covers it), the reference model, the two Murphi models (`make
-model`), the RTL of both levels (frozen, with one change since), the
+model`), the RTL of both levels (frozen, with three changes since), the
 self-checking testbench (all runs pass on the RTL and on both final
 netlists, with 100% line and branch coverage), the formal checks of four
 mutation survivors (`make formal`), the mutation check at both levels, the
 constraints of both levels in both modes, the clock-domain crossing
 schemes, the four-state Icarus run (`make xcheck`), the scan shift
 simulation, the flow of both levels to GDS, the sign-off of both levels
-on P20b and T36, the sign-off of the partition of this commit (P21c),
+on P20b and T36, the sign-off of the partition of this commit (P22b), the
+tests of the barrier and RX FIFO mends, the partition latency search,
 synthesis that gives one netlist wherever the checkout lies, and the RX
 insertion and lane spread targets (T36). The integration notes are
 `doc/integration.rst`. `make handoff` collects the hand-off views of both
@@ -185,7 +188,7 @@ The project needs:
 
 The test command is `bash .ci/run`, which runs `make ci`: the lock, design,
 bench, coverage and mutation checks of both levels, the four-state run, the
-partition's flow through
+RX FIFO reset test, the partition's flow through
 placement with `check_place` and `check_floorplan`, the top's synthesis, and
 the early sign-off runs of both levels. It ends with a line
 `ci: N passed, N failed`.
@@ -207,6 +210,8 @@ Other targets are given below.
 | `make flat-timing`, `clock-insertion`, `rx-clock`, `lane-skew` | flat timing and clock targets over both levels on the routed netlists |
 | `make slvt-share`, `outline-check` | SLVT share, utilization and channels |
 | `make formal` | the four formal checks of mutation survivors, each also run on its mutant, which must fail |
+| `make fifo-reset` | the RX FIFO with its capture register and both synchronizers of `rx_rst_n` in an event-driven run, over 16,800 points of assertion phase, core phase and delay between the two reset paths |
+| `make marker-latency` | the partition latency of every marker type at `FLUSH_DEPTH` 4, 8 and 16 against the specification's bounds (96 cases a depth) |
 | `make pin-order`, `make lane-skew-report` | the link pin order and the per-lane skew report, generated into `runs/` from the final databases |
 | `make chan-check`, `make top-check` | floorplan and scan rules on the placed level |
 | `make chan-check-place`, `make top-check-place` | constraints, macros and supplies on the placed level |
