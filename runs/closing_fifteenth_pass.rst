@@ -109,3 +109,63 @@ stage:
 Commit b4512d4 decides the leap window for every port's head in parallel
 with the arbitration, as the next and last numbers already were, so the
 pop only ANDs it with the grant.
+
+5. T40: the top of this commit series
+-------------------------------------
+
+T40 was synthesized from b4512d4 and built by ``make`` to the end of its
+ECO rounds with the scripts of this series (the stages from the ECO on
+with those of 17bacd4 and later, whose changes to ``flow/eco.tcl`` act on
+the partition alone). Its figures in the flow's own sessions are given
+below.
+
+=======================  ==============  ==============
+Stage                    Setup (SS)      Hold
+=======================  ==============  ==============
+clock tree               +2.2 ps         +9.8 ps
+global route             -207.6 ps       -71.4 ps
+routed, extracted        -229.3 ps       -68.1 ps
+after ECO round 1        -126.4 ps       -38.0 ps
+after ECO round 2        -120.9 ps       -13.8 ps
+after ECO round 3        -104.7 ps       +14.7 ps
+=======================  ==============  ==============
+
+The worst paths stay inside the banks and the crossbar, where the tree
+puts registers of one path on branches of very different latency. After
+the second ECO round, the bank adder path from
+``g_bank[5].u_bank.add_from_write_reg`` to ``write_sum[74]`` missed by
+104.4 ps with its launching flop clocked 209 ps after its capturing flop:
+
+.. code-block:: text
+
+   launch clock (ps)
+   clkbuf_4_15__f_core_clk/Y   (14 loads, 57.3 fF)     435.48
+   clkbuf_leaf_119_core_clk/Y  (BUFx8, 221.86 ps)      657.34
+   g_bank[5].u_bank.u_add_gate.u_icg_copy14/GCLK        682.47
+   g_bank[5].u_bank.add_from_write_reg/CLK              736.34
+   capture clock (ps, from the next edge)
+   clkbuf_4_9__f_core_clk/Y                             358.18
+   clkbuf_leaf_121_core_clk/Y  (BUFx8, 43.13 ps)        401.31
+   g_bank[5].u_bank.u_write_gate.u_icg_copy15/GCLK      481.63
+   g_bank[5].u_bank.write_sum[74]_reg/CLK               527.13
+   slack                                               -104.36
+
+The leaf buffer ``clkbuf_leaf_119`` lies at the end of a long wire from
+its parent, which drives 14 leaves over a wide area, so the copies of a
+bank's adder clock gate that it feeds are clocked about 200 ps after the
+copies of the same bank's write gate. The crossbar's bank data registers
+are likewise clocked late against its issue registers (213 ps at SS at
+global routing; their branches were not traced), which is where global
+routing read -71.4 ps of hold and where the hold buffers then cost setup (two hold buffers of 248 ps on
+``add_data[36]`` to ``write_sum[74]``). The ECO rounds do not move the
+tree's buffers, so this has to be mended in the tree stage: the top's
+clock gate copies of one bank on branches of one latency, or leaves kept
+near their parents. That is a change of the tree stage and a new run of
+the top from its tree.
+
+6. Not run
+----------
+
+The top's final stage, its sign-off run, the project's own checks and the
+hand-off views were not run on T40. A clean-checkout ``make signoff`` of
+this series was not run.

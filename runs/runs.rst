@@ -279,6 +279,7 @@ and the project's own checks on bad inputs in ``own_checks.rst``.
 The placed layouts of P4 and T14 are ``qrr_chan_place.png`` and
 ``qrr_top_place.png``, the routed layouts of P20b and T36
 ``qrr_chan_route.png`` and ``qrr_top_route.png``, and the routed layout of
-P21c ``qrr_chan_route_p21c.png``. The routed pictures are written by
+P21c ``qrr_chan_route_p21c.png``, and that of P22b
+``qrr_chan_route_p22b.png``. The routed pictures are written by
 ``flow/picture.tcl`` (the ``final.png`` target of ``flow/flow.mk``) from
 the run's database.

@@ -19,11 +19,12 @@ The specification is `doc/plan.rst`, the ports and their behaviour are in
 
 The design is **not signed off at the current commit**. The RTL of both
 levels changed in this commit series for four defects (below). Its
-partition, run P22b, ends **SIGNOFF PASS**. Its top, run T40, has not reached sign-off.
-The last runs that ended **SIGNOFF PASS** at both levels, P20b and T36,
-are of the earlier RTL, so the figures of the table further down are
-theirs wherever a line does not name P22b or T40. Release 1.0 (tag `v1.0`)
-holds the earlier runs P18 and T34, also signed off.
+partition, run P22b, ends **SIGNOFF PASS**. Its top, run T40, still misses
+setup after its ECO rounds and has not been signed off. The last runs
+that ended **SIGNOFF PASS** at both levels, P20b and T36, are of the
+earlier RTL, so the figures of the table further down are theirs wherever
+a line does not name P22b. Release 1.0 (tag `v1.0`) holds the earlier
+runs P18 and T34, also signed off.
 
 - **Barrier and link reset mends.** An operation that started at the
   barrier timeout ended after the quiet time of the senders that kept it,
@@ -50,10 +51,15 @@ holds the earlier runs P18 and T34, also signed off.
 - **The top**, T40, was synthesized from b4512d4, which decides the
   leap window at each port beside the arbiter (the first top of the new
   RTL, T39, read -89.1 ps after its tree on that path). T40 read +2.2 ps
-  after its tree and -207.6 ps of setup and -71.4 ps of hold after global
-  routing (T38 on P21c: -213.2 and -59.1 ps), at paths from the crossbar's
-  issue registers to its bank data registers, whose clock arrives 213 ps
-  later at SS. Its routing and ECO rounds had not ended at this commit.
+  after its tree, -207.6 ps of setup and -71.4 ps of hold after global
+  routing, and -104.7 ps of setup and +14.7 ps of hold after the third of
+  its five ECO rounds in the flow's own session. Its worst paths lie inside the banks and the
+  crossbar, whose registers of one path the tree clocks from branches
+  about 200 ps apart (a leaf buffer at the end of a long wire clocks the
+  copies of a bank's adder clock gate late), so the mend is a change of
+  the tree stage and a new run of the top from its tree
+  (`runs/closing_fifteenth_pass.rst`). T40's final stage, sign-off, own
+  checks and hand-off views were not run.
 - **P20b and T36**, the last runs signed off at both levels, were built
   by `make` with the scripts of 814d6c6 from the RTL before this series
   (P20b: setup +8.2 ps, hold +5.1 ps; T36: setup +3.6 ps, hold +12.9 ps,
@@ -66,7 +72,7 @@ the changes after it (the RX FIFO's overflow report, its write pointer and
 the barrier) are listed there.
 
 The targets against the measured results are given below. A line that
-names P22b or T40 is of this commit's RTL; the others are of P20b and T36,
+names P22b is of this commit's RTL; the others are of P20b and T36,
 the last runs signed off at both levels, which `make` does not rebuild at
 this commit.
 
@@ -112,15 +118,20 @@ insertion and lane spread targets (T36). The integration notes are
 levels, made from P20b and T36 (run at commit b98c2a7, 11 files a level);
 they are not rebuilt by this commit's flow.
 
-What is open: the top on this commit's partition, and with it a
-clean-checkout `make signoff` that ends SIGNOFF PASS at both levels and
+What is open: a top of this commit's RTL that signs off, and with it a
+clean-checkout `make signoff` that ends SIGNOFF PASS at both levels, and
 the hand-off views and own checks of that build; the own checks of clock
 insertion and skew, flat timing and utilization, and the cell count, each
-in `signoff/pending` with its figure on T36. Closure rests on a few
-picoseconds at both levels, so another synthesized netlist of the same RTL
-can miss (P21 did) until the flow keeps more margin. The top's
-register tree reaches its latest sinks 647.8 ps after the pin, which a
-tree built again would have to change. Flat shift hold misses by 140 ps
+in `signoff/pending` with its figure on T36. The bench's twelve runs take
+about 50 s together, over the 40 s that the sign-off advises. The bounds
+on the partition latency of bin clear and readout markers rest on the
+marker latency search, not on a proof. The barrier model does not model
+the release of a marker that joins in the end cycle of an operation.
+Closure rests on a few picoseconds at the partition, so another
+synthesized netlist of the same RTL can miss (P21 did) until the flow
+keeps more margin. The top's register tree reaches its latest sinks
+647.8 ps after the pin on T36, which a tree built again would have to
+change. Flat shift hold misses by 140 ps
 inside the partitions on the RX FIFO's paths from the link side to the
 core side, since in shift the top clocks each partition's `core_clk` port
 about 215 ps after its `rx_clk` port, though shift captures none of those
