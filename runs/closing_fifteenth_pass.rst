@@ -113,11 +113,13 @@ pop only ANDs it with the grant.
 5. T40: the top of this commit series
 -------------------------------------
 
-T40 was synthesized from b4512d4 and built by ``make`` to the end of its
-ECO rounds with the scripts of this series (the stages from the ECO on
+T40 was synthesized from b4512d4 and built by ``make`` to its final
+database and GDS with the scripts of this series (the stages from the ECO on
 with those of 17bacd4 and later, whose changes to ``flow/eco.tcl`` act on
 the partition alone). Its figures in the flow's own sessions are given
-below.
+below. The final database has 67,508 placed cells and 10,296.2 um2 of
+cell area, and 20 endpoints miss setup. Its routed layout is
+``qrr_top_route_t40.png``.
 
 =======================  ==============  ==============
 Stage                    Setup (SS)      Hold
@@ -128,6 +130,8 @@ routed, extracted        -229.3 ps       -68.1 ps
 after ECO round 1        -126.4 ps       -38.0 ps
 after ECO round 2        -120.9 ps       -13.8 ps
 after ECO round 3        -104.7 ps       +14.7 ps
+after ECO round 4        -90.1 ps        -1.0 ps
+final (after round 5)    -89.5 ps        +14.7 ps
 =======================  ==============  ==============
 
 The worst paths stay inside the banks and the crossbar, where the tree
@@ -166,6 +170,27 @@ the top from its tree.
 6. Not run
 ----------
 
-The top's final stage, its sign-off run, the project's own checks and the
-hand-off views were not run on T40. A clean-checkout ``make signoff`` of
-this series was not run.
+The hand-off views were not made from T40, and a clean-checkout ``make
+signoff`` of this series was not run. T40's sign-off run (with ``--record``, whose top rows of
+``runs/signoff.csv`` were not kept) and own checks ran at the end of the
+pass. The sign-off failed on the tree, as section 5 found:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 13 pins over; worst clkbuf_leaf_116_core_clk/A 0.4205 ns (at most 0.32)
+   FAIL  slack        41 of 42 items passed
+           fail setup/func/SS: -0.089466 ns, g_bank[5].u_bank.add_from_write_reg/QN to
+                g_bank[5].u_bank.write_sum[74]_reg/D; 19 of 24562 endpoints miss
+   FAIL  clocks       7 of 10 items passed
+           fail port_skew/func/SS/core_clk: 0.16354 ns (at most 0.05),
+                u_readout.u_stream.out_data[44]_reg/CLK at 0.6884, mean 0.5249
+
+The slew misses are the inputs of leaf buffers at the ends of long clock
+wires, like ``clkbuf_leaf_119``. The own checks gave: scan shift and the
+four-state run pass; ``clock-insertion`` 772.5 ps from the pin (at
+``u_crossbar.g_bank[5].data[11]_reg``) and 372.5 ps of skew; ``flat-timing``
+setup -89 ps at ``write_sum[74]`` and shift hold -131 ps at
+``u_chan2/u_fifo.rd_code[0]`` (201 endpoints), as on T36; ``outline-check`` 55.2% and 53.3% of
+utilization against 54% and 52%. ``rx-clock``, ``lane-skew`` and
+``slvt-share`` (5.0%) pass.

@@ -239,6 +239,11 @@ P22b   chan    P22, memory clock   routed, ECO,  +27.0 ps    +311.4 ps   0      
                of their own
 T39    top     new RTL (barrier)   tree,         -89.1 ps    +315.1 ps   -2,714 ps     +9.8 ps   n/r      n/r   59,393  9,400      n/r    fd90683
                                    stopped
+T40    top     new RTL, leap       final after   -89.5 ps    +309.5 ps   -687.9 ps     +14.7 ps  0        0     67,508  10,296     8,225  b4512d4
+               window at each      five ECO
+               port                rounds,
+                                   flow's
+                                   session
 =====  ======  ==================  ============  ==========  ==========  ============  ========  =======  ====  ======  =========  =====  =======
 
 The runs from P11 on are described in ``closing_fifth_pass.rst``,
@@ -279,7 +284,7 @@ and the project's own checks on bad inputs in ``own_checks.rst``.
 The placed layouts of P4 and T14 are ``qrr_chan_place.png`` and
 ``qrr_top_place.png``, the routed layouts of P20b and T36
 ``qrr_chan_route.png`` and ``qrr_top_route.png``, and the routed layout of
-P21c ``qrr_chan_route_p21c.png``, and that of P22b
-``qrr_chan_route_p22b.png``. The routed pictures are written by
+P21c ``qrr_chan_route_p21c.png``, those of P22b and T40
+``qrr_chan_route_p22b.png`` and ``qrr_top_route_t40.png``. The routed pictures are written by
 ``flow/picture.tcl`` (the ``final.png`` target of ``flow/flow.mk``) from
 the run's database.

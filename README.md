@@ -52,14 +52,20 @@ runs P18 and T34, also signed off.
   leap window at each port beside the arbiter (the first top of the new
   RTL, T39, read -89.1 ps after its tree on that path). T40 read +2.2 ps
   after its tree, -207.6 ps of setup and -71.4 ps of hold after global
-  routing, and -104.7 ps of setup and +14.7 ps of hold after the third of
-  its five ECO rounds in the flow's own session. Its worst paths lie inside the banks and the
+  routing, and -89.5 ps of setup (20 endpoints) and +14.7 ps of hold in
+  its final stage after five ECO rounds. Its worst paths lie inside the banks and the
   crossbar, whose registers of one path the tree clocks from branches
   about 200 ps apart (a leaf buffer at the end of a long wire clocks the
   copies of a bank's adder clock gate late), so the mend is a change of
   the tree stage and a new run of the top from its tree
-  (`runs/closing_fifteenth_pass.rst`). T40's final stage, sign-off, own
-  checks and hand-off views were not run.
+  (`runs/closing_fifteenth_pass.rst`, layout `runs/qrr_top_route_t40.png`).
+  T40's sign-off run ended SIGNOFF FAIL on setup (-89.5 ps, 19
+  endpoints), clock slew at the inputs of such leaf buffers (420.5 ps
+  against 320 ps) and port register skew (163.5 ps against 50 ps), with
+  hold +13.3 ps and IR drop 1.68%; its own checks missed clock insertion
+  (772.5 ps), flat timing and utilization, as on T36. Its figures are not
+  recorded in `runs/signoff.csv`, and the hand-off views were not made
+  from it.
 - **P20b and T36**, the last runs signed off at both levels, were built
   by `make` with the scripts of 814d6c6 from the RTL before this series
   (P20b: setup +8.2 ps, hold +5.1 ps; T36: setup +3.6 ps, hold +12.9 ps,
