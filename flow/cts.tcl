@@ -167,6 +167,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
   -repair_clock_nets {*}$tree_options
 
+# A level that sets CLOCK_WIRE_UM has the tree's long nets, and the nets
+# that cross a macro, buffered near their loads.
+if {[info exists ::env(CLOCK_WIRE_UM)]} {
+  source $::env(FLOW_DIR)/clock_wires.tcl
+}
+
 # ----------------------------------------------------------------------------
 # link clock tree
 # ----------------------------------------------------------------------------

@@ -58,7 +58,7 @@ TOP_PLACE_ENV = $(TOP_ENV) \
            BLOCK_LIBS_SS=$(CHAN_DIR)/views/place/qrr_chan_ss.lib \
            BLOCK_LIBS_FF=$(CHAN_DIR)/views/place/qrr_chan_ff.lib
 
-TOP_GRT_ENV = $(TOP_ENV) CLOCK_GATE_GROUP=16 CLOCK_GATE_VT=L CLOCK_TREE_SIDES=1 CTS_APPLY_NDR=none GRT_UPPER_ADJUSTMENT=0.15 MEMORY_FEED_AT=nearest \
+TOP_GRT_ENV = $(TOP_ENV) CLOCK_GATE_GROUP=16 CLOCK_GATE_VT=L CLOCK_TREE_SIDES=1 CLOCK_WIRE_UM=120 CTS_APPLY_NDR=none GRT_UPPER_ADJUSTMENT=0.15 MEMORY_FEED_AT=nearest \
            BLOCK_LIBS_SS=$(CHAN_DIR)/views/grt/qrr_chan_ss.lib \
            BLOCK_LIBS_FF=$(CHAN_DIR)/views/grt/qrr_chan_ff.lib
 
@@ -297,7 +297,7 @@ $(1)-final: $(2)/final.odb
 $(1)-gds:   $(2)/final.gds $(2)/final.png
 
 $(2)/cts.hash: $(2)/place.odb FORCE
-	$$(call stamp,$$@,$$< $(4) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/rx_tree.tcl $(FLOW_DIR)/gate_clone.tcl $(FLOW_DIR)/leaf_split.tcl $(FLOW_DIR)/capture_leaf.tcl $(FLOW_DIR)/tree_sides.tcl $(FLOW_DIR)/restitch.tcl $(FLOW_DIR)/trunk.tcl $(FLOW_DIR)/shift_hold.tcl,$(3) $(CLOSING_ENV))
+	$$(call stamp,$$@,$$< $(4) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/rx_tree.tcl $(FLOW_DIR)/gate_clone.tcl $(FLOW_DIR)/leaf_split.tcl $(FLOW_DIR)/capture_leaf.tcl $(FLOW_DIR)/tree_sides.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/restitch.tcl $(FLOW_DIR)/trunk.tcl $(FLOW_DIR)/shift_hold.tcl,$(3) $(CLOSING_ENV))
 
 $(2)/cts.odb: $(2)/cts.hash
 	$(3) $(CLOSING_ENV) $(OPENROAD_RUN) -log $(2)/cts.log $(FLOW_DIR)/cts.tcl
