@@ -19,8 +19,8 @@
 # SRAM and every load but one stood east of it, so the router took the net
 # round the SRAM's foot.
 #
-# Here, right after the tree builder, each of its nets is taken apart
-# where either holds:
+# Here, right after the tree builder, each of its nets that drives clock
+# buffers alone is taken apart where either holds:
 # - Loads that the driver reaches only by a way more than 30 um longer than
 #   the straight one (the test of tree_sides.tcl) are grouped by the side
 #   that they share, and each group of three or more gets a buffer at its
@@ -36,6 +36,14 @@
 # The new buffers' nets are judged in the same way, for up to three rounds.
 # A part of a net then runs under about 100 um, where the wire's own delay
 # at SS stays under 25 ps.
+#
+# Leaf nets, which drive registers and clock gates, are left to
+# leaf_split.tcl and tree_sides.tcl, which split them without a second
+# extra stage. Taken apart here as well, a leaf's registers behind an SRAM
+# got two stages more than their neighbours (a scratch run on this
+# placement: the latest register clock at 707 ps at global route, against
+# 668 ps with leaves left out, and 95% of registers by 606 ps against
+# 549 ps).
 
 set cw_block  [ord::get_db_block]
 set cw_dbu    [$cw_block getDbUnitsPerMicron]
@@ -251,14 +259,23 @@ proc cw_split_net {net} {
   return $new_nets
 }
 
-# The tree builder's nets, taken before any is changed.
+# The tree builder's nets above the leaves, taken before any is changed.
 set cw_nets {}
 foreach net [$cw_block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+    }
+  }
+  if {!$leaf} {
     lappend cw_nets $net
   }
 }
