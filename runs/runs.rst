@@ -244,6 +244,16 @@ T40    top     new RTL, leap       final after   -89.5 ps    +309.5 ps   -687.9 
                port                rounds,
                                    flow's
                                    session
+P22c   chan    P22b built again    routed, ECO,  +27.0 ps    +311.4 ps   0             +10.1 ps  0        0     12,890  2,138      n/r    7a9135b
+               from synthesis      signed off
+T41a   top     tree nets buffered  tree,         -28.5 ps    n/r         n/r           n/r       n/r      n/r   n/r     n/r        n/r    42473bd
+               near their loads,   stopped
+               leaves included
+T41    top     tree nets buffered  ECO round 2,  -100.3 ps   n/r         n/r           +10.4 ps  n/r      0     n/r     n/r        n/r    7a9135b
+               near their loads    stopped
+T42    top     T41's placement,    global        -167.5 ps   +315.2 ps   -7,803 ps     +4.9 ps   n/r      n/r   63,150  9,868      n/r    ca6d324
+               memory feeds        route,
+               tapped              stopped
 =====  ======  ==================  ============  ==========  ==========  ============  ========  =======  ====  ======  =========  =====  =======
 
 The runs from P11 on are described in ``closing_fifth_pass.rst``,
@@ -255,7 +265,8 @@ P18, T31 and T32 in ``closing_tenth_pass.rst``, and T33 and T34 in
 ``closing_twelfth_pass.rst``, P20, P20b and T36 in
 ``closing_thirteenth_pass.rst``, and P21 to P21c, T37 and the trials P19b
 and T35c in ``closing_fourteenth_pass.rst``, and P22 to T40 in
-``closing_fifteenth_pass.rst``. The trials P19a, T35a and
+``closing_fifteenth_pass.rst``, and T41a to T42 in
+``closing_sixteenth_pass.rst``. The trials P19a, T35a and
 T35b were made from uncommitted settings (n/c) named there, on the scripts
 of 1f69a21, and P19b and T35c on those of 2296dbb. P21b was made from the
 scripts of 98a521b with the FIFO hold cells reckoned at 40 ps, as before
@@ -285,6 +296,8 @@ The placed layouts of P4 and T14 are ``qrr_chan_place.png`` and
 ``qrr_top_place.png``, the routed layouts of P20b and T36
 ``qrr_chan_route.png`` and ``qrr_top_route.png``, and the routed layout of
 P21c ``qrr_chan_route_p21c.png``, those of P22b and T40
-``qrr_chan_route_p22b.png`` and ``qrr_top_route_t40.png``. The routed pictures are written by
+``qrr_chan_route_p22b.png`` and ``qrr_top_route_t40.png``, and T41's
+routed layout before its ECO ``qrr_top_route_t41.png`` (drawn by the same
+script from its routed database, with ``PICTURE_STAGE=route``). The routed pictures are written by
 ``flow/picture.tcl`` (the ``final.png`` target of ``flow/flow.mk``) from
 the run's database.

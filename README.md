@@ -19,12 +19,14 @@ The specification is `doc/plan.rst`, the ports and their behaviour are in
 
 The design is **not signed off at the current commit**. The RTL of both
 levels changed in this commit series for four defects (below). Its
-partition, run P22b, ends **SIGNOFF PASS**. Its top, run T40, still misses
-setup after its ECO rounds and has not been signed off. The last runs
-that ended **SIGNOFF PASS** at both levels, P20b and T36, are of the
-earlier RTL, so the figures of the table further down are theirs wherever
-a line does not name P22b. Release 1.0 (tag `v1.0`) holds the earlier
-runs P18 and T34, also signed off.
+partition ends **SIGNOFF PASS** (P22b, and P22c, the same commands built
+again from synthesis on a new machine). Its top has not been signed off:
+T40 missed setup after its ECO rounds, T41 was stopped in them, and the
+tree stage has changed again since T41 (below). The last runs that ended **SIGNOFF
+PASS** at both levels, P20b and T36, are of the earlier RTL, so the
+figures of the table further down are theirs wherever a line does not
+name P22b. Release 1.0 (tag `v1.0`) holds the earlier runs P18 and T34,
+also signed off.
 
 - **Barrier and link reset mends.** An operation that started at the
   barrier timeout ended after the quiet time of the senders that kept it,
@@ -47,25 +49,34 @@ runs P18 and T34, also signed off.
   partition's second ECO round now moves such buffers onto rails of their
   own, and P22b ends **SIGNOFF PASS** (28 checks) with setup +27.0 ps,
   hold +10.1 ps (worst of both modes and all corners), port register skew
-  34.3 ps and IR drop 0.66%. Its figures are in `runs/signoff.csv`.
-- **The top**, T40, was synthesized from b4512d4, which decides the
-  leap window at each port beside the arbiter (the first top of the new
-  RTL, T39, read -89.1 ps after its tree on that path). T40 read +2.2 ps
-  after its tree, -207.6 ps of setup and -71.4 ps of hold after global
-  routing, and -89.5 ps of setup (20 endpoints) and +14.7 ps of hold in
-  its final stage after five ECO rounds. Its worst paths lie inside the banks and the
-  crossbar, whose registers of one path the tree clocks from branches
-  about 200 ps apart (a leaf buffer at the end of a long wire clocks the
-  copies of a bank's adder clock gate late), so the mend is a change of
-  the tree stage and a new run of the top from its tree
+  34.3 ps and IR drop 0.66%. Its figures are in `runs/signoff.csv`. P22c,
+  the same commands built again from synthesis in a new build folder,
+  gave the same figures in its final session and ends **SIGNOFF PASS**
+  (29 checks; `runs/closing_sixteenth_pass.rst`).
+- **The top.** T40, synthesized from b4512d4, missed setup by 89.5 ps
+  after five ECO rounds, with clock slew (420.5 ps against 320 ps) and
+  port register skew (163.5 ps against 50 ps) at sign-off
   (`runs/closing_fifteenth_pass.rst`, layout `runs/qrr_top_route_t40.png`).
-  T40's sign-off run ended SIGNOFF FAIL on setup (-89.5 ps, 19
-  endpoints), clock slew at the inputs of such leaf buffers (420.5 ps
-  against 320 ps) and port register skew (163.5 ps against 50 ps), with
-  hold +13.3 ps and IR drop 1.68%; its own checks missed clock insertion
-  (772.5 ps), flat timing and utilization, as on T36. Its figures are not
-  recorded in `runs/signoff.csv`, and the hand-off views were not made
-  from it.
+  Its cause lay in the top's tree: a tree net routed 248 um round an
+  SRAM's foot to 14 leaf buffers. The tree stage now buffers such nets
+  near their loads (`flow/clock_wires.tcl`, 7a9135b). T41 is the top of
+  that stage, built by `make` with the scripts of 7a9135b: -44.0 ps after its tree, -212.5 ps of setup and -20.0 ps of
+  hold after global routing, -285.0 ps routed, and -100.3 ps and +10.4 ps
+  after its second ECO round (T40 after its second: -120.9 ps and
+  -13.8 ps). Each ECO round's reroute took 40 to 50 minutes, and T41 was
+  stopped at the start of its third round, not signed off (layout before
+  its ECO `runs/qrr_top_route_t41.png`).
+  Global routing of T41's tree showed the next cause: the SRAM feeds hung
+  branches of 60 to 150 um on the top four levels of the register tree,
+  and the tree's halves stood 88 ps apart at its second level. Each
+  memory feed is now tapped by a buffer of its own (ca6d324). T42, that
+  tree stage on T41's placement, read -167.5 ps of setup, 7.8 ns of TNS
+  and +4.9 ps of hold after its global route stage, against T41's
+  -212.5 ps, 15.1 ns and -20.0 ps; it was stopped there, and the top of
+  this commit has not been routed. The tree's levels still cross SRAM
+  columns, which its stage judges on placement parasitics, so the next
+  mend is a balance of the tree's upper levels on global routes
+  (`runs/closing_sixteenth_pass.rst`).
 - **P20b and T36**, the last runs signed off at both levels, were built
   by `make` with the scripts of 814d6c6 from the RTL before this series
   (P20b: setup +8.2 ps, hold +5.1 ps; T36: setup +3.6 ps, hold +12.9 ps,
@@ -116,7 +127,8 @@ mutation survivors (`make formal`), the mutation check at both levels, the
 constraints of both levels in both modes, the clock-domain crossing
 schemes, the four-state Icarus run (`make xcheck`), the scan shift
 simulation, the flow of both levels to GDS, the sign-off of both levels
-on P20b and T36, the sign-off of the partition of this commit (P22b), the
+on P20b and T36, the sign-off of the partition of this commit (P22b, and P22c built
+again), the
 tests of the barrier and RX FIFO mends, the partition latency search,
 synthesis that gives one netlist wherever the checkout lies, and the RX
 insertion and lane spread targets (T36). The integration notes are
@@ -124,7 +136,8 @@ insertion and lane spread targets (T36). The integration notes are
 levels, made from P20b and T36 (run at commit b98c2a7, 11 files a level);
 they are not rebuilt by this commit's flow.
 
-What is open: a top of this commit's RTL that signs off, and with it a
+What is open: a top of this commit's RTL that signs off (the balance of
+the top's tree on global routes, above), and with it a
 clean-checkout `make signoff` that ends SIGNOFF PASS at both levels, and
 the hand-off views and own checks of that build; the own checks of clock
 insertion and skew, flat timing and utilization, and the cell count, each
