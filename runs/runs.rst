@@ -259,9 +259,9 @@ T43a   top     T42's tree, tree    global        -135.9 ps   +315.2 ps   -2,921 
                routes at nodes of  stopped
                1,000 registers
                (trial)
-T43    top     T42's tree, tree    ECO round 1,  -19.7 ps    n/r         n/r           -10.2 ps  n/r      0     n/r     n/r        n/r    876de41
-               balanced on global  stopped
-               routes at nodes of
+T43    top     T42's tree, tree    routed, five  +5.5 ps     met         0             +7.6 ps   0        0     64,584  10,005     n/r    876de41
+               balanced on global  ECO rounds,
+               routes at nodes of  signed off
                150 registers
 =====  ======  ==================  ============  ==========  ==========  ============  ========  =======  ====  ======  =========  =====  =======
 
@@ -275,8 +275,9 @@ P18, T31 and T32 in ``closing_tenth_pass.rst``, and T33 and T34 in
 ``closing_thirteenth_pass.rst``, and P21 to P21c, T37 and the trials P19b
 and T35c in ``closing_fourteenth_pass.rst``, and P22 to T40 in
 ``closing_fifteenth_pass.rst``, T41a to T42 in
-``closing_sixteenth_pass.rst``, and T43a and T43 in
-``closing_seventeenth_pass.rst``. T43a was made from the scripts of
+``closing_sixteenth_pass.rst``, T43a and T43 up to its first ECO round in
+``closing_seventeenth_pass.rst``, and T43's other ECO rounds and sign-off
+in ``closing_eighteenth_pass.rst``. T43a was made from the scripts of
 876de41 with ``TOP_GRT_BALANCE`` set to 1,000 registers (n/c). The trials P19a, T35a and
 T35b were made from uncommitted settings (n/c) named there, on the scripts
 of 1f69a21, and P19b and T35c on those of 2296dbb. P21b was made from the
@@ -310,6 +311,7 @@ P21c ``qrr_chan_route_p21c.png``, those of P22b and T40
 ``qrr_chan_route_p22b.png`` and ``qrr_top_route_t40.png``, and T41's
 routed layout before its ECO ``qrr_top_route_t41.png``, and T43's
 ``qrr_top_route_t43.png`` (both drawn by the same script from the routed
-database, with ``PICTURE_STAGE=route``). The routed pictures are written by
+database, with ``PICTURE_STAGE=route``), and T43's final layout, after its
+ECO rounds, ``qrr_top_final_t43.png``. The routed pictures are written by
 ``flow/picture.tcl`` (the ``final.png`` target of ``flow/flow.mk``) from
 the run's database.

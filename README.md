@@ -17,16 +17,15 @@ The specification is `doc/plan.rst`, the ports and their behaviour are in
 
 ## Status
 
-The design is **not signed off at the current commit**. The RTL of both
-levels changed in this commit series for four defects (below). Its
-partition ends **SIGNOFF PASS** (P22b, and P22c, the same commands built
-again from synthesis on a new machine). Its top has not been signed off:
-T40 missed setup after its ECO rounds, and T43, the top of this commit,
-stands in its ECO rounds (below). The last runs that ended **SIGNOFF
-PASS** at both levels, P20b and T36, are of the earlier RTL, so the
-figures of the table further down are theirs wherever a line does not
-name P22b. Release 1.0 (tag `v1.0`) holds the earlier runs P18 and T34,
-also signed off.
+Both levels of this commit's RTL end **SIGNOFF PASS**: the partition
+P22b (and P22c, the same commands built again from synthesis on a new
+machine) and the top T43, built by `make` with the scripts of 876de41
+(`runs/closing_eighteenth_pass.rst`). The RTL of both levels changed in
+this commit series for four defects (below). The figures of the table
+further down are of P22b and T43 wherever a line names them, and of the
+earlier runs P20b and T36 (the earlier RTL, also signed off) elsewhere.
+Release 1.0 (tag `v1.0`) holds the earlier runs P18 and T34, also
+signed off.
 
 - **Barrier and link reset mends.** An operation that started at the
   barrier timeout ended after the quiet time of the senders that kept it,
@@ -74,11 +73,16 @@ also signed off.
   +4.9 ps), routed with no violation, and -146.5 ps of setup and -60.9 ps
   of hold routed and extracted (T41: -285.0 ps and -26.3 ps).
   After its first ECO round it read -19.7 ps of setup and -10.2 ps of
-  hold, routed and extracted (T41: -109.6 ps and -2.3 ps). Its other four
-  ECO rounds, final stage, sign-off and own checks have not run (`runs/closing_seventeenth_pass.rst`, layout before its ECO
+  hold, routed and extracted (T41: -109.6 ps and -2.3 ps;
+  `runs/closing_seventeenth_pass.rst`, layout before its ECO
   `runs/qrr_top_route_t43.png`). A run stopped between ECO rounds now
-  takes up the first round that has not ended.
-- **P20b and T36**, the last runs signed off at both levels, were built
+  takes up the first round that has not ended, and `make` took T43 up at
+  its second round. After five ECO rounds T43 ends **SIGNOFF PASS** (30
+  checks): setup +5.5 ps, hold +7.6 ps (worst of both modes and all
+  corners), port register skew 49.6 ps against 50 ps, clock pin slew
+  27.1 ps, IR drop 1.68%, 64,584 placed cells
+  (`runs/closing_eighteenth_pass.rst`, layout `runs/qrr_top_final_t43.png`).
+- **P20b and T36**, the runs signed off at both levels before this RTL, were built
   by `make` with the scripts of 814d6c6 from the RTL before this series
   (P20b: setup +8.2 ps, hold +5.1 ps; T36: setup +3.6 ps, hold +12.9 ps,
   port register skew 40.0 ps). The synthesis of the current flow does not
@@ -90,19 +94,19 @@ the changes after it (the RX FIFO's overflow report, its write pointer and
 the barrier) are listed there.
 
 The targets against the measured results are given below. A line that
-names P22b is of this commit's RTL; the others are of P20b and T36,
-the last runs signed off at both levels, which `make` does not rebuild at
-this commit.
+names P22b or T43 is of this commit's RTL; the others are of P20b and
+T36, signed off on the earlier RTL, which `make` does not rebuild at this
+commit.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | Sustained rate, four links | at least 2.0 updates per cycle | 2.025 at `FLUSH_DEPTH` 4, 8 and 16 (bench `workload`, no overflow) | met |
 | `core_clk` setup, partition | 1.0 GHz | +27.0 ps at SS, routed and extracted (P22b sign-off; P20b +8.2 ps) | met |
-| `core_clk` setup, top | 1.0 GHz | +3.6 ps at SS, routed and extracted (T36 sign-off; T34 +5.2 ps) | met |
-| RX clocks setup | 500 MHz, link window 320 ps | partition met in sign-off (P20b), top met in sign-off (T36) | met |
-| Hold, SS and FF | 8 ps uncertainty | partition +10.1 ps (P22b sign-off, at FF); top +12.9 ps (T36 sign-off), both modes | met |
-| Clock pin slew and port register skew | 60 ps at TT, 50 ps | clock pin slew 49.4 ps and 33.2 ps at TT (P20b, T36); port register skew 40.0 ps at SS (T36) | met |
-| Data slew | 320 ps | pass at both levels, worst 258.5 ps and 272.1 ps (P20b, T36) | met |
+| `core_clk` setup, top | 1.0 GHz | +5.5 ps at SS, routed and extracted (T43 sign-off; T36 +3.6 ps) | met |
+| RX clocks setup | 500 MHz, link window 320 ps | partition met in sign-off (P22b), top met in sign-off (T43) | met |
+| Hold, SS and FF | 8 ps uncertainty | partition +10.1 ps (P22b sign-off, at FF); top +7.6 ps (T43 sign-off, at FF; T36 +12.9 ps), both modes | met |
+| Clock pin slew and port register skew | 60 ps at TT, 50 ps | clock pin slew 56.8 ps and 27.1 ps at TT (P22b, T43); port register skew 34.3 ps and 49.6 ps at SS (P22b, T43) | met |
+| Data slew | 320 ps | pass at both levels, worst 253.5 ps and 293.6 ps (P22b, T43) | met |
 | `core_clk` insertion and skew | 590 ps pin, 350 ps port, 100 ps skew | 647.8 ps from the pin, 85.1 ps of sink spread from a partition port, 265.4 ps over both levels at SS (`clock-insertion`, T36; T34 643.9 and 260.9 ps) | open |
 | RX insertion and skew | 200 ps, 80 ps | 182.7 ps to the capture flops, domain skew 59.2 ps, capture flop skew 17.3 ps against a 30 ps share (`rx-clock`, T36 at SS; T34 251.2 ps) | met |
 | Lane spread | 60 ps | 24.2 ps at SS, worst channel of the top (`lane-skew`, T36; T34 60.6 ps); partition alone 21.5 ps (P20b) | met |
@@ -110,10 +114,10 @@ this commit.
 | Utilization | partition 54%, top 52% | partition 55.0%, top 53.0% (`outline-check`, T36); trial outline of P19a and T35b 53.2% (final) and 51.8% (global routing), not built to sign-off | open |
 | Channels between partitions | at most 12 um | 10.8 um | met |
 | Outline | about 2.5:1 | 553.6 x 222.2 um (2.49:1) | met |
-| Static IR drop | 1% partition, 2% top | 0.66% (P22b sign-off; P22 1.07% before the memory rail move) and 1.67% (T36 sign-off) | met |
-| Cells | about 98,000 | 4 x 12,682 (P20b) + 64,625 (T36) = 115,353 | open |
-| Coverage | 90% lines and branches | 100% and 100% at both levels (P20b, T36 sign-off) | met |
-| Bench runs | every run passes on the RTL and both netlists | every run on the RTL and in `gatesim` on both levels' final netlists (P20b, T36 sign-off) | met |
+| Static IR drop | 1% partition, 2% top | 0.66% (P22b sign-off; P22 1.07% before the memory rail move) and 1.68% (T43 sign-off) | met |
+| Cells | about 98,000 | 4 x 12,890 (P22b) + 64,584 (T43) = 116,144 placed | open |
+| Coverage | 90% lines and branches | 100% and 100% at both levels (P20b, T36 sign-off); the coverage check passes in the P22b and T43 sign-off runs | met |
+| Bench runs | every run passes on the RTL and both netlists | every run on the RTL and in `gatesim` on both levels' final netlists (P22b, T43 sign-off) | met |
 | Flat timing | both modes, SS and FF | function setup -3 ps at `rdo_tdata[40]` (2 endpoints), function hold +1 ps, shift hold -140 ps inside `u_chan1` at `u_fifo.rd_code[0]`: 172 misses at scan flops' D, 26 at synchronizers, 1 at a scan input (`flat-timing`, T36; T34 -157 ps) | open |
 
 Every miss stands in `signoff/pending` with its figure, its cause, its
@@ -128,8 +132,8 @@ mutation survivors (`make formal`), the mutation check at both levels, the
 constraints of both levels in both modes, the clock-domain crossing
 schemes, the four-state Icarus run (`make xcheck`), the scan shift
 simulation, the flow of both levels to GDS, the sign-off of both levels
-on P20b and T36, the sign-off of the partition of this commit (P22b, and P22c built
-again), the
+on P20b and T36, the sign-off of both levels of this commit (P22b, and P22c built
+again; T43), the
 tests of the barrier and RX FIFO mends, the partition latency search,
 synthesis that gives one netlist wherever the checkout lies, and the RX
 insertion and lane spread targets (T36). The integration notes are
@@ -137,10 +141,10 @@ insertion and lane spread targets (T36). The integration notes are
 levels, made from P20b and T36 (run at commit b98c2a7, 11 files a level);
 they are not rebuilt by this commit's flow.
 
-What is open: a top of this commit's RTL that signs off (the balance of
-the top's tree on global routes, above), and with it a
-clean-checkout `make signoff` that ends SIGNOFF PASS at both levels, and
-the hand-off views and own checks of that build; the own checks of clock
+What is open: a clean-checkout `make signoff` of this commit that ends
+SIGNOFF PASS at both levels (T43 was built by `make` in a build folder
+that several sessions kept), and the hand-off views of P22b and T43; the
+own checks of clock
 insertion and skew, flat timing and utilization, and the cell count, each
 in `signoff/pending` with its figure on T36. The bench's twelve runs take
 about 50 s together, over the 40 s that the sign-off advises. The bounds
