@@ -86,12 +86,41 @@ signed off. The port register skew passes by 0.4 ps: its worst register,
 wire from ``clkbuf_4_13_0_core_clk_regs`` took 127 ps at SS in round 3's
 session, and the port step mends early registers only.
 
-3. Not run, and weaknesses
+3. Own checks
+-------------
+
+``make own-checks`` on T43's and P22b's final databases and netlists (at
+commit 3fcf167) passed ``scan-sim``, ``xcheck``, ``rx-clock``,
+``lane-skew`` and ``slvt-share`` and failed the three whose rows stand in
+``signoff/pending``:
+
+- ``flat-timing``: function setup -20 ps at ``rdo_tlast`` (3 endpoints)
+  at SS, function hold -5 ps (SS) and -3 ps (FF) from ``scan_in[19]`` to
+  ``g_bank[3].u_bank.write_row[2]_reg/SI``, shift hold -238 ps (SS) and
+  -201 ps (FF) at ``u_chan2/u_fifo.rd_code[0]_reg/D`` (201 and 203
+  endpoints). The flat session refers the port budgets to the mean clock
+  arrival over the whole hierarchy, sign-off to the top's own registers
+  (sign-off: +8.8 ps at ``rdo_tlast``, +16.7 and +7.6 ps at that scan
+  input path).
+- ``clock-insertion``: 810.2 ps from the pin at SS (limit 590 ps), skew
+  253.9 ps over every sink (limit 100 ps); T36: 647.8 and 265.4 ps. The
+  balance delays the tree to its latest branches (seventeenth pass,
+  Section 5).
+- ``outline-check``: utilization 55.2% (partition) and 53.0% (top)
+  against 54% and 52%.
+
+RX insertion 186.4 ps to the capture flops (limit 200 ps), capture flop
+skew 18.0 ps (share 30 ps), lane spread 21.2 ps (limit 60 ps), SLVT share
+4.4% over the hierarchy, all at SS.
+
+4. Not run, and weaknesses
 --------------------------
 
-See the README for the own checks, the recorded sign-off run
-(``signoff run --record``) and the hand-off views of this pass; whatever
-of them is not named there as run was not run in this pass.
+The hand-off views (``make handoff``) and a clean-checkout ``make
+signoff`` were not run in this pass; the README's hand-off views are
+still those of P20b and T36. The continuous integration steps were not
+run again on this pass's commits, which change documents and
+``signoff/pending`` only; they passed on f640b95.
 
 Weaknesses seen in this pass, besides those of the seventeenth:
 

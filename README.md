@@ -107,18 +107,18 @@ commit.
 | Hold, SS and FF | 8 ps uncertainty | partition +10.1 ps (P22b sign-off, at FF); top +7.6 ps (T43 sign-off, at FF; T36 +12.9 ps), both modes | met |
 | Clock pin slew and port register skew | 60 ps at TT, 50 ps | clock pin slew 56.8 ps and 27.1 ps at TT (P22b, T43); port register skew 34.3 ps and 49.6 ps at SS (P22b, T43) | met |
 | Data slew | 320 ps | pass at both levels, worst 253.5 ps and 293.6 ps (P22b, T43) | met |
-| `core_clk` insertion and skew | 590 ps pin, 350 ps port, 100 ps skew | 647.8 ps from the pin, 85.1 ps of sink spread from a partition port, 265.4 ps over both levels at SS (`clock-insertion`, T36; T34 643.9 and 260.9 ps) | open |
-| RX insertion and skew | 200 ps, 80 ps | 182.7 ps to the capture flops, domain skew 59.2 ps, capture flop skew 17.3 ps against a 30 ps share (`rx-clock`, T36 at SS; T34 251.2 ps) | met |
-| Lane spread | 60 ps | 24.2 ps at SS, worst channel of the top (`lane-skew`, T36; T34 60.6 ps); partition alone 21.5 ps (P20b) | met |
-| SLVT share | at most 32% | 4.8% over the hierarchy, 2.8% partition, 6.4% top (`slvt-share`, T36) | met |
-| Utilization | partition 54%, top 52% | partition 55.0%, top 53.0% (`outline-check`, T36); trial outline of P19a and T35b 53.2% (final) and 51.8% (global routing), not built to sign-off | open |
+| `core_clk` insertion and skew | 590 ps pin, 350 ps port, 100 ps skew | 810.2 ps from the pin and 253.9 ps over both levels at SS (`clock-insertion`, T43, whose tree the balance delays to its latest branches); T36 647.8 ps and 265.4 ps | open |
+| RX insertion and skew | 200 ps, 80 ps | 186.4 ps to the capture flops, domain skew 61.3 ps, capture flop skew 18.0 ps against a 30 ps share (`rx-clock`, T43 at SS; T36 182.7 ps) | met |
+| Lane spread | 60 ps | 21.2 ps at SS, worst channel of the top (`lane-skew`, T43; T36 24.2 ps); partition alone 21.5 ps (P20b) | met |
+| SLVT share | at most 32% | 4.4% over the hierarchy, 2.5% partition, 6.0% top (`slvt-share`, P22b and T43) | met |
+| Utilization | partition 54%, top 52% | partition 55.2%, top 53.0% (`outline-check`, P22b and T43; T36 55.0% and 53.0%); trial outline of P19a and T35b 53.2% (final) and 51.8% (global routing), not built to sign-off | open |
 | Channels between partitions | at most 12 um | 10.8 um | met |
 | Outline | about 2.5:1 | 553.6 x 222.2 um (2.49:1) | met |
 | Static IR drop | 1% partition, 2% top | 0.66% (P22b sign-off; P22 1.07% before the memory rail move) and 1.68% (T43 sign-off) | met |
 | Cells | about 98,000 | 4 x 12,890 (P22b) + 64,584 (T43) = 116,144 placed | open |
 | Coverage | 90% lines and branches | 100% and 100% at both levels (P20b, T36 sign-off); the coverage check passes in the P22b and T43 sign-off runs | met |
 | Bench runs | every run passes on the RTL and both netlists | every run on the RTL and in `gatesim` on both levels' final netlists (P22b, T43 sign-off) | met |
-| Flat timing | both modes, SS and FF | function setup -3 ps at `rdo_tdata[40]` (2 endpoints), function hold +1 ps, shift hold -140 ps inside `u_chan1` at `u_fifo.rd_code[0]`: 172 misses at scan flops' D, 26 at synchronizers, 1 at a scan input (`flat-timing`, T36; T34 -157 ps) | open |
+| Flat timing | both modes, SS and FF | function setup -20 ps at `rdo_tlast` (3 endpoints; sign-off +8.8 ps), function hold -5 ps at a scan input path (sign-off +7.6 ps), shift hold -238 ps inside `u_chan2` at `u_fifo.rd_code[0]` (201 endpoints) (`flat-timing`, T43 with P22b; T36 -3 ps, +1 ps and -140 ps) | open |
 
 Every miss stands in `signoff/pending` with its figure, its cause, its
 attempts and its best figure.
@@ -136,7 +136,8 @@ on P20b and T36, the sign-off of both levels of this commit (P22b, and P22c buil
 again; T43), the
 tests of the barrier and RX FIFO mends, the partition latency search,
 synthesis that gives one netlist wherever the checkout lies, and the RX
-insertion and lane spread targets (T36). The integration notes are
+insertion and lane spread targets (T43 and T36), the scan shift
+simulation and four-state run of T43's netlists (`make own-checks`). The integration notes are
 `doc/integration.rst`. `make handoff` collects the hand-off views of both
 levels, made from P20b and T36 (run at commit b98c2a7, 11 files a level);
 they are not rebuilt by this commit's flow.
@@ -146,7 +147,8 @@ SIGNOFF PASS at both levels (T43 was built by `make` in a build folder
 that several sessions kept), and the hand-off views of P22b and T43; the
 own checks of clock
 insertion and skew, flat timing and utilization, and the cell count, each
-in `signoff/pending` with its figure on T36. The bench's twelve runs take
+in `signoff/pending` (the own checks' figures on T43 with P22b, run at
+commit 3fcf167; the cell count has no row). The bench's twelve runs take
 about 50 s together, over the 40 s that the sign-off advises. The bounds
 on the partition latency of bin clear and readout markers rest on the
 marker latency search, not on a proof. The barrier model does not model
@@ -154,8 +156,8 @@ the release of a marker that joins in the end cycle of an operation.
 Closure rests on a few picoseconds at the partition, so another
 synthesized netlist of the same RTL can miss (P21 did) until the flow
 keeps more margin. The top's register tree reaches its latest sinks
-647.8 ps after the pin on T36, which a tree built again would have to
-change. Flat shift hold misses by 140 ps
+810.2 ps after the pin on T43 (647.8 ps on T36), which a tree built again would have to
+change. Flat shift hold misses by 238 ps on T43 (140 ps on T36)
 inside the partitions on the RX FIFO's paths from the link side to the
 core side, since in shift the top clocks each partition's `core_clk` port
 about 215 ps after its `rx_clk` port, though shift captures none of those
