@@ -116,9 +116,14 @@ skew 18.0 ps (share 30 ps), lane spread 21.2 ps (limit 60 ps), SLVT share
 4. Not run, and weaknesses
 --------------------------
 
-The hand-off views (``make handoff``) and a clean-checkout ``make
-signoff`` were not run in this pass; the README's hand-off views are
-still those of P20b and T36. The continuous integration steps were not
+A clean-checkout ``make signoff`` was not run in this pass. ``make
+handoff`` ran and stopped at its first level: its freshness test compares
+file dates, and the partition's final database is newer than its netlist,
+SPEF and views, since the last pass marked the partition's later stages
+current with ``make -t`` after its tree stage gave the same database (its
+contents did not change). The README's hand-off views are still those of
+P20b and T36, and the date test of ``flow/handoff.mk`` is a weakness: the
+flow judges its stages by content. The continuous integration steps were not
 run again on this pass's commits, which change documents and
 ``signoff/pending`` only; they passed on f640b95.
 

@@ -144,7 +144,10 @@ they are not rebuilt by this commit's flow.
 
 What is open: a clean-checkout `make signoff` of this commit that ends
 SIGNOFF PASS at both levels (T43 was built by `make` in a build folder
-that several sessions kept), and the hand-off views of P22b and T43; the
+that several sessions kept), and the hand-off views of P22b and T43
+(`make handoff` stops at a date test of `flow/handoff.mk`, which finds
+the partition's final database newer than its netlist after a `make -t`;
+`runs/closing_eighteenth_pass.rst`); the
 own checks of clock
 insertion and skew, flat timing and utilization, and the cell count, each
 in `signoff/pending` (the own checks' figures on T43 with P22b, run at
