@@ -56,8 +56,11 @@ final layout is ``qrr_top_final_t43.png``.
 
 ``signoff run signoff/qrr_top.toml`` (signoff 1.6d) on T43 ended
 **SIGNOFF PASS** (30 checks passed; not applicable: frozen, antenna,
-rebuilt, faults) in 39 minutes, with the partition's P22b report. Its
-figures:
+rebuilt, faults) in 39 minutes, with the partition's P22b report. A
+second run, ``signoff run signoff/qrr_top.toml --record -j 8``, gave the
+same figures, ended **SIGNOFF PASS** (29 passed; record not applicable,
+since it writes the record) and wrote the top's rows of
+``runs/signoff.csv``. Figures:
 
 =================================  ==========================================
 Item                               T43 (sign-off run)

@@ -14,16 +14,16 @@ qrr_chan,synth_cells,9994
 qrr_chan,timed_endpoints,13904
 qrr_chan,wire_length_um,113076
 qrr_top,bench_updates_per_cycle,2.025
-qrr_top,cell_area_um2,9941.33
+qrr_top,cell_area_um2,10004.8
 qrr_top,core_area_um2,122181
 qrr_top,die_area_um2,123017
 qrr_top,excepted_endpoints,40
 qrr_top,exceptions,6
-qrr_top,hold_slack_ns,0.01292
+qrr_top,hold_slack_ns,0.007598
 qrr_top,max_delays_ns,1
 qrr_top,period_ns,1
-qrr_top,power_mw,208.772
-qrr_top,setup_slack_ns,0.003559
-qrr_top,synth_cells,48769
+qrr_top,power_mw,210.284
+qrr_top,setup_slack_ns,0.005458
+qrr_top,synth_cells,48718
 qrr_top,timed_endpoints,49324
-qrr_top,wire_length_um,894634
+qrr_top,wire_length_um,889815

@@ -82,6 +82,8 @@ signed off.
   corners), port register skew 49.6 ps against 50 ps, clock pin slew
   27.1 ps, IR drop 1.68%, 64,584 placed cells
   (`runs/closing_eighteenth_pass.rst`, layout `runs/qrr_top_final_t43.png`).
+  A second run with `--record` also ended **SIGNOFF PASS** and wrote its
+  top rows to `runs/signoff.csv`.
 - **P20b and T36**, the runs signed off at both levels before this RTL, were built
   by `make` with the scripts of 814d6c6 from the RTL before this series
   (P20b: setup +8.2 ps, hold +5.1 ps; T36: setup +3.6 ps, hold +12.9 ps,
