@@ -8,7 +8,10 @@ source $::env(FLOW_DIR)/report.tcl
 
 set ::clock_tree_built 1
 read_physical
-load_checkpoint_corners $out_dir/eco.odb $::env(SDC_FUNC)
+# The partition's final database is its last ECO round's; the top's is
+# its pull-in step's (flow/pull_in.tcl).
+set final_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "eco"}]
+load_checkpoint_corners $out_dir/$final_input.odb $::env(SDC_FUNC)
 
 # ----------------------------------------------------------------------------
 # database, DEF and netlist

@@ -291,7 +291,8 @@ ROUTE_RUN = $(OPENROAD) -no_init -no_splash -exit -threads
 
 # $(call closing_stages,level,directory,environment,stage inputs,LEFs,GDS in,
 #   route threads,environment and inputs of the ECO and final stages,
-#   router settings,ECO settings,ECO rounds,global route stage settings)
+#   router settings,ECO settings,ECO rounds,global route stage settings,
+#   the stage that the final stage reads, eco when empty)
 define closing_stages
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds
 $(1)-cts:   $(2)/cts.odb
@@ -353,11 +354,11 @@ $(2)/eco.odb: $(2)/eco.hash
 	  cp $(2)/eco.hash $(2)/$$$$output.done; \
 	done
 
-$(2)/final.hash: $(2)/eco.odb FORCE
+$(2)/final.hash: $(2)/$(or $(14),eco).odb FORCE
 	$$(call stamp,$$@,$$< $(9) $(FLOW_DIR)/final.tcl,$(8) $(CLOSING_ENV))
 
 $(2)/final.odb: $(2)/final.hash
-	$(8) $(CLOSING_ENV) $(OPENROAD_RUN) -log $(2)/final.log $(FLOW_DIR)/final.tcl
+	$(8) $(CLOSING_ENV) FINAL_INPUT=$(or $(14),eco) $(OPENROAD_RUN) -log $(2)/final.log $(FLOW_DIR)/final.tcl
 
 $(2)/final.png: $(2)/final.odb $(FLOW_DIR)/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final $(8) $(OPENROAD_RUN) \
@@ -484,7 +485,40 @@ TOP_FINAL_INPUTS = constraints/qrr_top.func.sdc constraints/qrr_top.shift.sdc $(
 CLOSING_INPUTS = $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/closing.mk
 
 $(eval $(call closing_stages,chan,$(CHAN_DIR),$(CHAN_ENV) $(CHAN_GATE_SPLIT),$(CHAN_CLOSING_INPUTS),,,10,$(CHAN_ENV),$(CHAN_CLOSING_INPUTS),ROUTE_ITERATIONS=$(CHAN_ROUTE_ITERATIONS),ECO_REPAIR=$(CHAN_ECO_REPAIR) ECO_SKEW=$(CHAN_ECO_SKEW) ECO_SLEW=$(CHAN_ECO_SLEW) ECO_HOLD=$(CHAN_ECO_HOLD) ECO_SHIFT_ROUNDS=$(CHAN_ECO_SHIFT_ROUNDS) ECO_FULL_REROUTE=1 ECO_VT_ROUNDS="$(CHAN_ECO_VT_ROUNDS)" ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS) ECO_FIFO_HOLD_ROUNDS="$(CHAN_ECO_FIFO_HOLD_ROUNDS)" FIFO_HOLD_MARGIN_PS=$(FIFO_HOLD_MARGIN_PS) FIFO_HOLD_CELL=$(FIFO_HOLD_CELL) FIFO_HOLD_CELL_PS=$(FIFO_HOLD_CELL_PS) FIFO_HOLD_MAX_CELLS=$(FIFO_HOLD_MAX_CELLS) ECO_MEMORY_RAIL_ROUNDS="$(CHAN_ECO_MEMORY_RAIL_ROUNDS)",$(CHAN_ECO_ROUNDS),))
-$(eval $(call closing_stages,top,$(TOP_DIR),$(TOP_GRT_ENV),$(TOP_CTS_INPUTS),$(CHAN_DIR)/views/qrr_chan.lef,$(CHAN_DIR)/final.gds,12,$(TOP_FINAL_ENV),$(TOP_FINAL_INPUTS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SKEW=$(TOP_ECO_SKEW) ECO_SLEW=$(TOP_ECO_SLEW) ECO_HOLD=$(TOP_ECO_HOLD) ECO_SHIFT_ROUNDS=$(TOP_ECO_SHIFT_ROUNDS) ECO_VT_ROUNDS="$(TOP_ECO_VT_ROUNDS)" ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS) ECO_FULL_REROUTE=$(TOP_ECO_FULL_REROUTE) ECO_VT_SLEW_ROUNDS="$(TOP_ECO_VT_SLEW_ROUNDS)" ECO_PORT_ROUNDS="$(TOP_ECO_PORT_ROUNDS)" ECO_FLOP_VT_ROUNDS="$(TOP_ECO_FLOP_VT_ROUNDS)" PORT_SKEW_BUFFER=$(PORT_SKEW_BUFFER) PORT_SKEW_MARGIN_PS=$(PORT_SKEW_MARGIN_PS) PORT_SKEW_GROUP_UM=$(PORT_SKEW_GROUP_UM) ECO_FLOP_VT_HOLD_PS=$(ECO_FLOP_VT_HOLD_PS) ECO_SLEW_SPLIT_ROUNDS="$(TOP_ECO_SLEW_SPLIT_ROUNDS)" ECO_SLEW_SPLIT_BUFFER=$(ECO_SLEW_SPLIT_BUFFER),$(TOP_ECO_ROUNDS),$(TOP_GRT_BALANCE)))
+TOP_ECO_SETTINGS = ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SKEW=$(TOP_ECO_SKEW) ECO_SLEW=$(TOP_ECO_SLEW) ECO_HOLD=$(TOP_ECO_HOLD) ECO_SHIFT_ROUNDS=$(TOP_ECO_SHIFT_ROUNDS) ECO_VT_ROUNDS="$(TOP_ECO_VT_ROUNDS)" ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS) ECO_FULL_REROUTE=$(TOP_ECO_FULL_REROUTE) ECO_VT_SLEW_ROUNDS="$(TOP_ECO_VT_SLEW_ROUNDS)" ECO_PORT_ROUNDS="$(TOP_ECO_PORT_ROUNDS)" ECO_FLOP_VT_ROUNDS="$(TOP_ECO_FLOP_VT_ROUNDS)" PORT_SKEW_BUFFER=$(PORT_SKEW_BUFFER) PORT_SKEW_MARGIN_PS=$(PORT_SKEW_MARGIN_PS) PORT_SKEW_GROUP_UM=$(PORT_SKEW_GROUP_UM) ECO_FLOP_VT_HOLD_PS=$(ECO_FLOP_VT_HOLD_PS) ECO_SLEW_SPLIT_ROUNDS="$(TOP_ECO_SLEW_SPLIT_ROUNDS)" ECO_SLEW_SPLIT_BUFFER=$(ECO_SLEW_SPLIT_BUFFER)
+
+$(eval $(call closing_stages,top,$(TOP_DIR),$(TOP_GRT_ENV),$(TOP_CTS_INPUTS),$(CHAN_DIR)/views/qrr_chan.lef,$(CHAN_DIR)/final.gds,12,$(TOP_FINAL_ENV),$(TOP_FINAL_INPUTS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),$(TOP_ECO_SETTINGS),$(TOP_ECO_ROUNDS),$(TOP_GRT_BALANCE),pull_in))
+
+# The top's core_clk latency that no path needs is taken out after its ECO
+# rounds (flow/pull_in.tcl): the delay chains at the root of the register
+# tree and of the partitions' trunk, and the ECO's clock delays that put a
+# sink group over PULL_IN_LIMIT_PS. T43's latest register stood 810.2 ps
+# after the pin (T36 647.8 ps), and its partitions' ports about 105 ps later
+# than they needed. An extraction session gives the step its parasitics and
+# global routes, and an ECO round without clock delays (ECO_SKEW=0) then
+# repairs what the step leaves; it passes a clean database on as it is.
+PULL_IN_LIMIT_PS         = 635
+PULL_IN_SETUP_FLOOR_PS   = -15
+PULL_IN_OUTPUT_MARGIN_PS = 25
+TOP_PULL_IN_ENV = $(TOP_FINAL_ENV) $(CLOSING_ENV) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+  $(TOP_ECO_SETTINGS) ECO_SKEW=0 ECO_ROUND=pull PULL_IN_LIMIT_PS=$(PULL_IN_LIMIT_PS) \
+  PULL_IN_SETUP_FLOOR_PS=$(PULL_IN_SETUP_FLOOR_PS) PULL_IN_OUTPUT_MARGIN_PS=$(PULL_IN_OUTPUT_MARGIN_PS)
+
+.PHONY: top-pull-in
+top-pull-in: $(TOP_DIR)/pull_in.odb
+
+$(TOP_DIR)/pull_in.hash: $(TOP_DIR)/eco.odb FORCE
+	$(call stamp,$@,$< $(TOP_FINAL_INPUTS) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/pull_in.tcl $(FLOW_DIR)/clock_procs.tcl,$(TOP_PULL_IN_ENV))
+
+$(TOP_DIR)/pull_in.odb: $(TOP_DIR)/pull_in.hash
+	$(TOP_PULL_IN_ENV) ECO_STEP=extract ECO_INPUT=eco ECO_OUTPUT=pull_in_edit \
+	  $(ROUTE_RUN) 12 -log $(TOP_DIR)/pull_in_edit_extract.log $(FLOW_DIR)/eco.tcl
+	$(TOP_PULL_IN_ENV) ECO_INPUT=eco ECO_OUTPUT=pull_in_edit \
+	  $(ROUTE_RUN) 12 -log $(TOP_DIR)/pull_in_edit.log $(FLOW_DIR)/pull_in.tcl
+	$(TOP_PULL_IN_ENV) ECO_STEP=extract ECO_INPUT=pull_in_edit ECO_OUTPUT=pull_in \
+	  $(ROUTE_RUN) 12 -log $(TOP_DIR)/pull_in_extract.log $(FLOW_DIR)/eco.tcl
+	$(TOP_PULL_IN_ENV) ECO_STEP=repair ECO_INPUT=pull_in_edit ECO_OUTPUT=pull_in \
+	  $(ROUTE_RUN) 12 -log $(TOP_DIR)/pull_in.log $(FLOW_DIR)/eco.tcl
 
 # Views of the top for the chip, one session per corner as for the partition.
 .PHONY: top-views
