@@ -123,10 +123,13 @@ Clock (SDC)   Pin                  Period     Limit                Measured, T13
 buffers on the pin's net start the top's own register tree and the partition
 trunk. The trunk runs south to the partition row, splits west and east to
 the middle of each pair of partitions, and runs from there to each
-partition's ``core_clk`` port, with repeaters at most 80 um apart. Delay
-buffers on the early branch then set the mean latency of the top's registers
-equal to the trunk's arrival at the partition ports plus the partition's
-internal latency.
+partition's ``core_clk`` port, with repeaters at most 80 um apart. The
+flow first sets the mean latency of the top's registers equal to the
+trunk's arrival at the partition ports plus the partition's internal
+latency, by delay buffers at the root of whichever side is early, and after
+the ECO rounds takes out the delay buffers that stand at the root of both
+sides together (``flow/pull_in.tcl``), so that neither side carries
+latency that no path needs.
 
 The chip's NoC and host-link neighbours are balanced to the same PLL root at
 590 ps. The block is therefore built to hold every flop and macro within

@@ -29,8 +29,10 @@
 # swapped to the SLVT flavour of their masters (same footprint and pins),
 # where the hold slack through them at the fast corner keeps HOLD_MARGIN_PS.
 #
-# Each link clock's port buffer is swapped to the RVT flavour of its master,
-# for the flat shift hold of the partitions' RX FIFO paths (below).
+# A port register that stands late against the mean has its clock driver
+# swapped to SLVT, for the port register skew, and each link clock's port
+# buffer is swapped to the RVT flavour of its master, for the flat shift
+# hold of the partitions' RX FIFO paths (below).
 #
 # The step reads the database of the last ECO round with the parasitics and
 # global routes of an extraction session (flow/eco.tcl, ECO_STEP=extract),
@@ -336,6 +338,63 @@ foreach port [all_outputs] {
 }
 
 # ----------------------------------------------------------------------------
+# late port registers
+# ----------------------------------------------------------------------------
+
+# Sign-off holds each port register's clock within 50 ps of the mean
+# arrival of the top's registers (port register skew). On T43 the readout
+# stream's in_ready_reg and out_valid_reg stood 49.6 and 49.4 ps after it,
+# below one leaf split of a branch whose wire runs round an SRAM, and on the
+# trial of this step, with the chains out, 52.8 ps. A port register more
+# than PULL_IN_PORT_LATE_PS after the mean, read here on the late arrivals,
+# has the buffer that drives its clock pin swapped to the SLVT flavour of
+# its master (same footprint and pins; 7.4 ps earlier on that trial).
+set pull_port_cells {}
+foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
+  lappend pull_port_cells $cell
+}
+# The scan enable, free in this session, reaches every scan flop and is no
+# port path of the function mode.
+set pull_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ne "scan_en"} {
+    lappend pull_inputs $port
+  }
+}
+foreach cell [get_fanout -from $pull_inputs -endpoints_only -only_cells -flat] {
+  lappend pull_port_cells $cell
+}
+set values [lmap pin $register_pins {get_property $pin arrival_max_rise}]
+set pull_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+set pull_late_drivers {}
+set pull_port_count 0
+foreach cell [lsort -unique $pull_port_cells] {
+  if {![string match {[SD]DF*} [get_property $cell ref_name]]} {
+    continue
+  }
+  incr pull_port_count
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  set late [expr {[get_property $pin arrival_max_rise] - $pull_mean}]
+  if {$late <= $::env(PULL_IN_PORT_LATE_PS)} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {![llength $driver]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set faster [pull_faster [[$inst getMaster] getName]]
+  puts [format "pull_in: port register %s %.1f ps after the mean, its clock driver %s (%s)" \
+    [get_full_name $cell] $late [$inst getName] [[$inst getMaster] getName]]
+  if {$faster ne "" && [lsearch -exact $pull_late_drivers $inst] < 0} {
+    lappend pull_swaps $inst $faster
+    lappend pull_late_drivers $inst
+  }
+}
+
+puts "pull_in: $pull_port_count port registers, [llength $pull_late_drivers] late clock drivers swapped"
+
+# ----------------------------------------------------------------------------
 # link clock port buffers
 # ----------------------------------------------------------------------------
 
@@ -347,7 +406,8 @@ foreach port [all_outputs] {
 # trial of this step (T36: 140 ps). The link clock's only top cell, its
 # port buffer, is swapped to the RVT flavour of its master (same footprint
 # and pins), which delays the link clock by about 2.4 ps at FF and 7.5 ps
-# at SS (RX insertion 186.4 to about 194 ps, against 200 ps).
+# at SS (on the trial, RX insertion 186.4 to 197.1 ps against 200 ps, and
+# shift hold -141 to -139 ps).
 set pull_link_swaps {}
 foreach link {0 1 2 3} {
   set inst [$block findInst port_buffer_rx${link}_clk]
