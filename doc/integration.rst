@@ -104,15 +104,15 @@ north         ``scan_in[4N]`` to ``scan_in[4N+3]`` and ``scan_out[4N]`` to
 ------------------------
 
 The clocks of the top, with the insertion limits from each clock pin and the
-figures of the project's clock checks on run T13, are given below.
+figures of the project's clock checks on run T44, are given below.
 
 ============  ===================  =========  ===================  ==================
-Clock (SDC)   Pin                  Period     Limit                Measured, T13
+Clock (SDC)   Pin                  Period     Limit                Measured, T44
 ============  ===================  =========  ===================  ==================
-``core_clk``  ``core_clk``         1.0 ns     590 ps, skew 100 ps  614.6 ps, skew
-                                                                   272.6 ps
-``rxN_clk``   ``rxN_clk``          2.0 ns,    200 ps, skew 80 ps   240.2 ps, skew
-                                   DDR data                        36.7 ps
+``core_clk``  ``core_clk``         1.0 ns     590 ps, skew 100 ps  642.2 ps, skew
+                                                                   187.8 ps
+``rxN_clk``   ``rxN_clk``          2.0 ns,    200 ps, skew 80 ps   197.4 ps, skew
+                                   DDR data                        61.3 ps
 ``scan_clk``  every clock pin      10.0 ns    none                 not measured
 ============  ===================  =========  ===================  ==================
 
@@ -191,17 +191,17 @@ is bounded there by a ``set_max_delay`` of 1.0 ns with
 them. The chip must keep the four RX clocks unrelated to ``core_clk`` in its
 own constraints.
 
-The link timing of run T36 on P20b, at SS from the top's pins, is given
+The link timing of run T44 on P22b, at SS from the top's pins, is given
 below.
 
 ===========================================  ===========  ===========
-Figure                                       Limit        T36
+Figure                                       Limit        T44
 ===========================================  ===========  ===========
-RX setup slack, worst link                   0 ps         +305.7 ps
-RX insertion to the capture flops            200 ps       182.7 ps
-RX domain skew                               80 ps        59.2 ps
-lane spread, clock minus data, per channel   60 ps        24.2 ps
-clock skew over the 42 capture flops         30 ps        17.3 ps
+RX setup slack, worst link                   0 ps         +311.8 ps
+RX insertion to the capture flops            200 ps       197.4 ps
+RX domain skew                               80 ps        61.3 ps
+lane spread, clock minus data, per channel   60 ps        23.7 ps
+clock skew over the 42 capture flops         30 ps        20.3 ps
 ===========================================  ===========  ===========
 
 The RX setup slack is the flow's final report. The other figures are the
@@ -308,11 +308,11 @@ every ``rxN_rst_n`` high. With ``scan_en`` at 1 the clock gates pass every
 edge. A core reset must follow shift before functional use.
 
 In shift the top brings the tester clock to each partition's ``core_clk``
-port about 245 ps after the pin, and to its ``rx_clk`` port after 38 ps
-(T36, SS). The RX FIFO's paths from the link-side entries to the core-side
-read registers then miss hold by up to 140 ps at their D pins, and at the
-first stages of the FIFO's synchronizers by up to 105 ps (FF), in the flat
-timing check. The partition alone meets them, with delay cells on the
+port 241 to 256 ps after the pin, and to its ``rx_clk`` port after about
+38 ps (T44, SS). The RX FIFO's paths from the link-side entries to the
+core-side read registers then miss hold by up to 139 ps at their D pins,
+and at the first stages of the FIFO's synchronizers by up to 107 ps (FF),
+in the flat timing check. The partition alone meets them, with delay cells on the
 entry side of those paths. Shift does not capture them, since every scan flop takes SI
 while ``scan_en`` is 1 and the synchronizers are outside the chains. A
 capture mode with one tester clock on every port, which is not part of

@@ -263,6 +263,11 @@ T43    top     T42's tree, tree    routed, five  +5.5 ps     met         0      
                balanced on global  ECO rounds,
                routes at nodes of  signed off
                150 registers
+T44    top     T43's ECO           routed,       +5.5 ps     met         0             +11.6 ps  0        0     64,581  10,005     n/r    6464adc
+               database, root      pull-in step
+               chains and late     and ECO,
+               clock delays out    signed off
+               (pull-in step)
 =====  ======  ==================  ============  ==========  ==========  ============  ========  =======  ====  ======  =========  =====  =======
 
 The runs from P11 on are described in ``closing_fifth_pass.rst``,
@@ -276,8 +281,9 @@ P18, T31 and T32 in ``closing_tenth_pass.rst``, and T33 and T34 in
 and T35c in ``closing_fourteenth_pass.rst``, and P22 to T40 in
 ``closing_fifteenth_pass.rst``, T41a to T42 in
 ``closing_sixteenth_pass.rst``, T43a and T43 up to its first ECO round in
-``closing_seventeenth_pass.rst``, and T43's other ECO rounds and sign-off
-in ``closing_eighteenth_pass.rst``. T43a was made from the scripts of
+``closing_seventeenth_pass.rst``, T43's other ECO rounds and sign-off
+in ``closing_eighteenth_pass.rst``, and T44 (with its trials T44a and
+T44b, not in the table) in ``closing_nineteenth_pass.rst``. T43a was made from the scripts of
 876de41 with ``TOP_GRT_BALANCE`` set to 1,000 registers (n/c). The trials P19a, T35a and
 T35b were made from uncommitted settings (n/c) named there, on the scripts
 of 1f69a21, and P19b and T35c on those of 2296dbb. P21b was made from the
@@ -312,6 +318,7 @@ P21c ``qrr_chan_route_p21c.png``, those of P22b and T40
 routed layout before its ECO ``qrr_top_route_t41.png``, and T43's
 ``qrr_top_route_t43.png`` (both drawn by the same script from the routed
 database, with ``PICTURE_STAGE=route``), and T43's final layout, after its
-ECO rounds, ``qrr_top_final_t43.png``. The routed pictures are written by
+ECO rounds, ``qrr_top_final_t43.png``, and T44's final layout
+``qrr_top_final_t44.png``. The routed pictures are written by
 ``flow/picture.tcl`` (the ``final.png`` target of ``flow/flow.mk``) from
 the run's database.

@@ -10,7 +10,7 @@ partition `qrr_chan`, placed four times, and the top `qrr_top` with eight
 bin banks, batch control, the normalizer and the readout. It holds 32 SRAM
 macros.
 
-![Routed top, qrr_top, run T36](runs/qrr_top_route.png)
+![Final top, qrr_top, run T44](runs/qrr_top_final_t44.png)
 
 The specification is `doc/plan.rst`, the ports and their behaviour are in
 `doc/interface.rst`, and the design review table is `doc/design_review.rst`.
@@ -19,10 +19,12 @@ The specification is `doc/plan.rst`, the ports and their behaviour are in
 
 Both levels of this commit's RTL end **SIGNOFF PASS**: the partition
 P22b (and P22c, the same commands built again from synthesis on a new
-machine) and the top T43, built by `make` with the scripts of 876de41
-(`runs/closing_eighteenth_pass.rst`). The RTL of both levels changed in
+machine) and the top T44, which is T43 (built by `make` with the scripts
+of 876de41, `runs/closing_eighteenth_pass.rst`) with the top's pull-in
+step of 6464adc after its ECO rounds (`flow/pull_in.tcl`,
+`runs/closing_nineteenth_pass.rst`). The RTL of both levels changed in
 this commit series for four defects (below). The figures of the table
-further down are of P22b and T43 wherever a line names them, and of the
+further down are of P22b and T44 wherever a line names them, and of the
 earlier runs P20b and T36 (the earlier RTL, also signed off) elsewhere.
 Release 1.0 (tag `v1.0`) holds the earlier runs P18 and T34, also
 signed off.
@@ -84,6 +86,20 @@ signed off.
   (`runs/closing_eighteenth_pass.rst`, layout `runs/qrr_top_final_t43.png`).
   A second run with `--record` also ended **SIGNOFF PASS** and wrote its
   top rows to `runs/signoff.csv`.
+- **The top's core_clk latency.** T43's registers stood up to 810.2 ps
+  after the pin (T36 647.8 ps), and its flat timing further from its
+  targets than T36's. Two delay chains at the root, one on the top's
+  register tree (tree stage) and one ahead of the partitions' trunk
+  (the balance's match), delayed both levels alike, and the ECO's clock
+  delays made the latest registers. `make` now runs a pull-in step on the
+  top after its ECO rounds that takes both chains out, trims the clock
+  delays over 635 ps, swaps a few output path cells and one late port
+  register's clock driver to SLVT and the link clock port buffers to RVT,
+  routes the changed nets and runs an ECO round without clock delays.
+  T44 is T43 with that step: `core_clk` insertion 642.2 ps from the pin
+  and 187.8 ps of skew over both levels, flat function setup +5 ps and
+  hold met at both corners, flat shift hold -139 ps at FF, and
+  **SIGNOFF PASS** (30 checks; setup +5.5 ps, hold +11.6 ps, port register skew 44.4 ps, IR drop 1.68%, 64,581 placed cells; `runs/signoff.csv` still holds T43's top rows, since no `--record` run was made on T44).
 - **P20b and T36**, the runs signed off at both levels before this RTL, were built
   by `make` with the scripts of 814d6c6 from the RTL before this series
   (P20b: setup +8.2 ps, hold +5.1 ps; T36: setup +3.6 ps, hold +12.9 ps,
@@ -96,7 +112,7 @@ the changes after it (the RX FIFO's overflow report, its write pointer and
 the barrier) are listed there.
 
 The targets against the measured results are given below. A line that
-names P22b or T43 is of this commit's RTL; the others are of P20b and
+names P22b, T43 or T44 is of this commit's RTL; the others are of P20b and
 T36, signed off on the earlier RTL, which `make` does not rebuild at this
 commit.
 
@@ -104,23 +120,23 @@ commit.
 |---|---|---|---|
 | Sustained rate, four links | at least 2.0 updates per cycle | 2.025 at `FLUSH_DEPTH` 4, 8 and 16 (bench `workload`, no overflow) | met |
 | `core_clk` setup, partition | 1.0 GHz | +27.0 ps at SS, routed and extracted (P22b sign-off; P20b +8.2 ps) | met |
-| `core_clk` setup, top | 1.0 GHz | +5.5 ps at SS, routed and extracted (T43 sign-off; T36 +3.6 ps) | met |
-| RX clocks setup | 500 MHz, link window 320 ps | partition met in sign-off (P22b), top met in sign-off (T43) | met |
-| Hold, SS and FF | 8 ps uncertainty | partition +10.1 ps (P22b sign-off, at FF); top +7.6 ps (T43 sign-off, at FF; T36 +12.9 ps), both modes | met |
-| Clock pin slew and port register skew | 60 ps at TT, 50 ps | clock pin slew 56.8 ps and 27.1 ps at TT (P22b, T43); port register skew 34.3 ps and 49.6 ps at SS (P22b, T43) | met |
-| Data slew | 320 ps | pass at both levels, worst 253.5 ps and 293.6 ps (P22b, T43) | met |
-| `core_clk` insertion and skew | 590 ps pin, 350 ps port, 100 ps skew | 810.2 ps from the pin and 253.9 ps over both levels at SS (`clock-insertion`, T43, whose tree the balance delays to its latest branches); T36 647.8 ps and 265.4 ps | open |
-| RX insertion and skew | 200 ps, 80 ps | 186.4 ps to the capture flops, domain skew 61.3 ps, capture flop skew 18.0 ps against a 30 ps share (`rx-clock`, T43 at SS; T36 182.7 ps) | met |
-| Lane spread | 60 ps | 21.2 ps at SS, worst channel of the top (`lane-skew`, T43; T36 24.2 ps); partition alone 21.5 ps (P20b) | met |
-| SLVT share | at most 32% | 4.4% over the hierarchy, 2.5% partition, 6.0% top (`slvt-share`, P22b and T43) | met |
-| Utilization | partition 54%, top 52% | partition 55.2%, top 53.0% (`outline-check`, P22b and T43; T36 55.0% and 53.0%); trial outline of P19a and T35b 53.2% (final) and 51.8% (global routing), not built to sign-off | open |
+| `core_clk` setup, top | 1.0 GHz | +5.5 ps at SS, routed and extracted (T44 sign-off; T43 +5.5 ps, T36 +3.6 ps) | met |
+| RX clocks setup | 500 MHz, link window 320 ps | partition met in sign-off (P22b), top met in sign-off (T44) | met |
+| Hold, SS and FF | 8 ps uncertainty | partition +10.1 ps (P22b sign-off, at FF); top +11.6 ps at FF (T44 sign-off; T43 +7.6 ps, T36 +12.9 ps), both modes | met |
+| Clock pin slew and port register skew | 60 ps at TT, 50 ps | clock pin slew 56.8 ps and 27.1 ps at TT (P22b, T44); port register skew 34.3 ps and 44.4 ps at SS (P22b, T44; T43 49.6 ps) | met |
+| Data slew | 320 ps | pass at both levels, worst 253.5 ps and 289.8 ps (P22b, T44) | met |
+| `core_clk` insertion and skew | 590 ps pin, 350 ps port, 100 ps skew | 642.2 ps from the pin and 187.8 ps over both levels at SS (`clock-insertion`, T44; T43 810.2 ps and 253.9 ps, T36 647.8 ps and 265.4 ps); from the partitions' ports at most 317.8 ps | open |
+| RX insertion and skew | 200 ps, 80 ps | 197.4 ps to the capture flops, domain skew 61.3 ps, capture flop skew 20.3 ps against a 30 ps share (`rx-clock`, T44 at SS, its link clock port buffers in RVT; T43 186.4 ps) | met |
+| Lane spread | 60 ps | 23.7 ps at SS, worst channel of the top (`lane-skew`, T44; T43 21.2 ps); partition alone 21.5 ps (P20b) | met |
+| SLVT share | at most 32% | 4.5% over the hierarchy, 2.5% partition, 6.0% top (`slvt-share`, P22b and T44) | met |
+| Utilization | partition 54%, top 52% | partition 55.2%, top 53.0% (`outline-check`, P22b and T44; T36 55.0% and 53.0%); trial outline of P19a and T35b 53.2% (final) and 51.8% (global routing), not built to sign-off | open |
 | Channels between partitions | at most 12 um | 10.8 um | met |
 | Outline | about 2.5:1 | 553.6 x 222.2 um (2.49:1) | met |
-| Static IR drop | 1% partition, 2% top | 0.66% (P22b sign-off; P22 1.07% before the memory rail move) and 1.68% (T43 sign-off) | met |
-| Cells | about 98,000 | 4 x 12,890 (P22b) + 64,584 (T43) = 116,144 placed | open |
-| Coverage | 90% lines and branches | 100% and 100% at both levels (P20b, T36 sign-off); the coverage check passes in the P22b and T43 sign-off runs | met |
-| Bench runs | every run passes on the RTL and both netlists | every run on the RTL and in `gatesim` on both levels' final netlists (P22b, T43 sign-off) | met |
-| Flat timing | both modes, SS and FF | function setup -20 ps at `rdo_tlast` (3 endpoints; sign-off +8.8 ps), function hold -5 ps at a scan input path (sign-off +7.6 ps), shift hold -238 ps inside `u_chan2` at `u_fifo.rd_code[0]` (201 endpoints) (`flat-timing`, T43 with P22b; T36 -3 ps, +1 ps and -140 ps) | open |
+| Static IR drop | 1% partition, 2% top | 0.66% (P22b sign-off; P22 1.07% before the memory rail move) and 1.68% (T44 sign-off) | met |
+| Cells | about 98,000 | 4 x 12,890 (P22b) + 64,581 (T44) = 116,141 placed | open |
+| Coverage | 90% lines and branches | 100% and 100% at both levels (P20b, T36 sign-off); the coverage check passes in the P22b and T44 sign-off runs | met |
+| Bench runs | every run passes on the RTL and both netlists | every run on the RTL and in `gatesim` on both levels' final netlists (P22b, T44 sign-off) | met |
+| Flat timing | both modes, SS and FF | function setup +5 ps and hold +15 ps (SS) and +10 ps (FF), met; shift hold -129 ps (SS) and -139 ps (FF) inside `u_chan2` at `u_fifo.rd_code[0]` (194 and 200 endpoints) (`flat-timing`, T44 with P22b; T43 -20 ps, -5 ps and -238 ps; T36 -3 ps, +1 ps and -140 ps) | open |
 
 Every miss stands in `signoff/pending` with its figure, its cause, its
 attempts and its best figure.
@@ -135,38 +151,45 @@ constraints of both levels in both modes, the clock-domain crossing
 schemes, the four-state Icarus run (`make xcheck`), the scan shift
 simulation, the flow of both levels to GDS, the sign-off of both levels
 on P20b and T36, the sign-off of both levels of this commit (P22b, and P22c built
-again; T43), the
+again; T43, and T44 with the pull-in step), the
 tests of the barrier and RX FIFO mends, the partition latency search,
 synthesis that gives one netlist wherever the checkout lies, and the RX
-insertion and lane spread targets (T43 and T36), the scan shift
-simulation and four-state run of T43's netlists (`make own-checks`). The integration notes are
+insertion and lane spread targets (T44, T43 and T36), the scan shift
+simulation and four-state run of T44's netlists (`make own-checks`), and
+the flat function timing of T44 at both corners. The integration notes are
 `doc/integration.rst`. `make handoff` collects the hand-off views of both
 levels, made from P20b and T36 (run at commit b98c2a7, 11 files a level);
 they are not rebuilt by this commit's flow.
 
 What is open: a clean-checkout `make signoff` of this commit that ends
 SIGNOFF PASS at both levels (T43 was built by `make` in a build folder
-that several sessions kept), and the hand-off views of P22b and T43
+that several sessions kept, and T44's step run with the commands of its
+rule in that folder), and the hand-off views of P22b and T44
 (`make handoff` stops at a date test of `flow/handoff.mk`, which finds
-the partition's final database newer than its netlist after a `make -t`;
-`runs/closing_eighteenth_pass.rst`); the
+the partition's final database newer than its netlist and views though
+their contents match; `runs/closing_nineteenth_pass.rst`); the
 own checks of clock
 insertion and skew, flat timing and utilization, and the cell count, each
-in `signoff/pending` (the own checks' figures on T43 with P22b, run at
-commit 3fcf167; the cell count has no row). The bench's twelve runs take
+in `signoff/pending` (the own checks' figures on T44 with P22b, run at
+commit 6464adc; the cell count has no row). The bench's twelve runs take
 about 50 s together, over the 40 s that the sign-off advises. The bounds
 on the partition latency of bin clear and readout markers rest on the
 marker latency search, not on a proof. The barrier model does not model
 the release of a marker that joins in the end cycle of an operation.
 Closure rests on a few picoseconds at the partition, so another
 synthesized netlist of the same RTL can miss (P21 did) until the flow
-keeps more margin. The top's register tree reaches its latest sinks
-810.2 ps after the pin on T43 (647.8 ps on T36), which a tree built again would have to
-change. Flat shift hold misses by 238 ps on T43 (140 ps on T36)
-inside the partitions on the RX FIFO's paths from the link side to the
-core side, since in shift the top clocks each partition's `core_clk` port
-about 215 ps after its `rx_clk` port, though shift captures none of those
-pins (scan flops' D, synchronizers). Utilization and the cell count stand
+keeps more margin. The top's registers reach 642.2 ps after the pin on
+T44 (810.2 ps on T43, 647.8 ps on T36) against 590 ps, and the partitions'
+registers stand up to 318 ps after their ports, over a trunk of about
+250 ps. The tree stage and the balance still add the root chains that the
+pull-in step takes out (mending them at their source changes every stage
+of the top from its global route on). Flat shift hold misses by 139 ps on
+T44 at FF (238 ps on T43, 140 ps on T36) inside the partitions on the RX
+FIFO's paths from the link side to the core side, since in shift the top
+clocks each partition's `core_clk` port well after its `rx_clk` port,
+though shift captures none of those pins (scan flops' D,
+synchronizers); the RVT link clock port buffers that took 2 ps of it at FF
+leave RX insertion 2.6 ps under its 200 ps limit. Utilization and the cell count stand
 over their targets. An outline sized to the measured cell growth met both
 utilization targets in trials P19a and T35b, within the die area goals.
 Built again on the scripts of 2296dbb with the FIFO read hold and without
